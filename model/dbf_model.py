@@ -26,10 +26,14 @@ SKIPPED = 2
 
 RESET_DECIM = 2
 
-# Cycles from the last training accumulate to the solver's start pulse, with four lanes. What comes
-# out depends only on the order of the input beats, except the status beat's solver-cycle field,
-# which is this drain plus the solver's own count. None leaves that field unchecked.
-COVARIANCE_DRAIN = 5
+# Lane count of the design, set by LANES on the top module
+LANES = 2
+
+# Cycles from the last training accumulate to the solver's start pulse: one term a cycle from each
+# lane's holding register into C0, then the start. What comes out depends only on the order of the
+# input beats, except the status beat's solver-cycle field, which is this drain plus the solver's
+# own count. None leaves that field unchecked.
+COVARIANCE_DRAIN = LANES + 1
 
 
 def signed(value, bits):
@@ -164,6 +168,11 @@ def covariance(samples, decim):
                 im = saturate(im + pq * qi - pi * qq, 32)
             terms.append((re, im))
     return terms
+
+
+def block_cycles(decim, solver_field, lanes=LANES):
+    """Cycles from a block's last input beat to its last beam sample, with no back-pressure."""
+    return 9216 // (lanes * decimation(decim)) + 8192 // lanes + lanes + 17 + solver_field
 
 
 def beam_sample(weights, channels):

@@ -36,7 +36,11 @@ OUT_CHECK_CYCLES = 1
 OUT_BLOCK_LAST = 2
 
 ANY_SEEN = 0xFFFF
-ADC_PERIOD = 17.5
+
+# ADC rate: 8 MS/s, 17.5 cycles a snapshot, or slower where the lanes cannot keep up. A D = 4 block
+# with the solver at its budget of 1,100 cycles must end before the next block has arrived.
+SOLVER_BUDGET = 1100
+ADC_PERIOD = max(17.5, m.block_cycles(2, SOLVER_BUDGET) / m.GATES)
 
 
 def clip12(value):
@@ -109,6 +113,15 @@ def small_scene(rng, dead_channel, gates=m.GATES):
     for _ in range(gates):
         snapshots.append([(0, 0) if c == dead_channel else (rng.randint(-3, 3), rng.randint(-3, 3))
                           for c in range(m.CHANNELS)])
+    return snapshots
+
+
+def edge_scene(rng, loud, gates=m.GATES):
+    """One channel at full scale with random signs, every other channel at one LSB."""
+    snapshots = []
+    for _ in range(gates):
+        snapshots.append([(rng.choice([-2048, 2047]), rng.choice([-2048, 2047])) if c == loud
+                          else (rng.choice([-1, 1]), rng.choice([-1, 1])) for c in range(m.CHANNELS)])
     return snapshots
 
 
@@ -296,7 +309,7 @@ def mid_solve_gap(case):
     """Cycles after a D = 4 block's last beat that land in the middle of its solve."""
     result = case.results[-1]
     cycles = result.solver_cycles if result.solver_cycles is not None else 1000
-    return 36 * 64 // 4 + cycles // 2
+    return 36 * 64 // m.LANES + cycles // 2
 
 
 def check_clutter(result, steering, label):
@@ -415,6 +428,9 @@ def decimation(seed):
     case.block(scene(rng, [(900, 0.15)], 4), rate="adc", inserts={7: [("before", [m.decim_beat(1)])]})
     case.block(scene(rng, [(1300, -0.6)], 3), rate="adc", inserts={250: [("between", [m.decim_beat(2)])]})
     case.block(scene(rng, [(1000, 0.65), (500, 0.0)], 5), rate="adc", inserts={0: [("before", [m.decim_beat(3)])]})
+
+    # Edge of the dynamic range at LOADING 0, so the loading floor applies
+    case.block(edge_scene(rng, 1), rate="adc", inserts={0: [("before", [m.decim_beat(2)])]})
     case.end()
     return case
 
@@ -540,11 +556,12 @@ def reset(seed):
     case.block(scene(rng, [(1100, 0.0)], 4), rate="full")
     case.wait_outputs()
 
-    # Scan mode: rst_n acts without the synchroniser and every clock gate passes the clock, while
-    # beam 0's lane has no beam to form. A beat is offered at once after each release.
+    # Scan mode: rst_n acts without the synchroniser and every clock gate passes the clock. Beams 0
+    # and 2, then beams 1 and 3, leave lane 1 and then lane 0 with no beam to form at either lane
+    # count. A beat is offered at once after each release.
     case.reset(gap=0, length=4, scan=True)
     case.block(scene(rng, [(300, 0.0)], 4, gates=3), rate="full", gates=3)
-    setup(case, enables=0b0110)
+    setup(case, enables=0b0101)
     case.config(m.start_beat())
     case.block(scene(rng, [(1000, 0.25)], 4), rate="full")
     case.reset(gap=mid_solve_gap(case), length=4, seen=case.seen() - len(case.results[-1].beats), scan=True)

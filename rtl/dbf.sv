@@ -5,7 +5,7 @@
 // in W0 and W1, and the lanes apply the weights to the same block's snapshots. The formatter
 // serializes the beams and one status beat a block, and the DAC bus only passes through.
 module dbf #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,6 +55,7 @@ module dbf #(
   logic [95:0] bank_data;
   logic        block_done;
   logic        proc_half;
+  logic        half_swap;
   logic [1:0]  copy_owned;
   logic [31:0] loading;
   logic [1:0]  decim;
@@ -136,6 +137,7 @@ module dbf #(
     .write_half(write_half),
     .block_waiting(block_waiting),
     .proc_half(proc_half),
+    .half_swap(half_swap),
     .copy_owned(copy_owned),
     .decim(decim),
     .beams(beams),
@@ -183,7 +185,8 @@ module dbf #(
     .write_addr(bank_addr),
     .write_data(bank_data[47:0]),
     .read(sample_read),
-    .read_half(proc_half),
+    .half_swap(half_swap),
+    .next_read_half(write_half),
     .read_addr(sample_addr),
     .rdata(bank_rdata[0])
   );
@@ -196,7 +199,8 @@ module dbf #(
     .write_addr(bank_addr),
     .write_data(bank_data[95:48]),
     .read(sample_read),
-    .read_half(proc_half),
+    .half_swap(half_swap),
+    .next_read_half(write_half),
     .read_addr(sample_addr),
     .rdata(bank_rdata[1])
   );
@@ -209,7 +213,8 @@ module dbf #(
     .write_addr(bank_addr),
     .write_data(bank_data[47:0]),
     .read(sample_read),
-    .read_half(proc_half),
+    .half_swap(half_swap),
+    .next_read_half(write_half),
     .read_addr(sample_addr),
     .rdata(bank_rdata[2])
   );
@@ -222,7 +227,8 @@ module dbf #(
     .write_addr(bank_addr),
     .write_data(bank_data[95:48]),
     .read(sample_read),
-    .read_half(proc_half),
+    .half_swap(half_swap),
+    .next_read_half(write_half),
     .read_addr(sample_addr),
     .rdata(bank_rdata[3])
   );

@@ -3,6 +3,11 @@
 // Ingest writes the writing half while the sequencer reads the other, so each bank's address
 // register takes the write address when its half is the writing half and the read address
 // otherwise. One data register serves both banks, since only one of them is written at a time.
+//
+// Each pair keeps its own copy of the read half, loaded on the same half swap as the sequencer's,
+// so that no single register fans out across the bank row to every address register. The copy is
+// stored inverted (reset value 1 for read half 0), which keeps synthesis from merging the four
+// copies with each other or with the sequencer's register.
 module dbf_bank_pair (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +16,8 @@ module dbf_bank_pair (
   input  logic [7:0]  write_addr,
   input  logic [47:0] write_data,
   input  logic        read,
-  input  logic        read_half,
+  input  logic        half_swap,
+  input  logic        next_read_half,
   input  logic [7:0]  read_addr,
   output logic [47:0] rdata
 );
@@ -24,12 +30,25 @@ module dbf_bank_pair (
   logic [7:0]  addr_b_q;
   logic [47:0] wdata_q;
 
+  logic        read_half_n_q;
+  logic        read_half;
   logic        write_a;
   logic        write_b;
   logic        read_a;
   logic        read_b;
   logic [47:0] rdata_a;
   logic [47:0] rdata_b;
+
+  // Read half, a copy of the sequencer's: both load the writing half on a half swap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_half_n_q <= 1'b1;
+    end else if (half_swap) begin
+      read_half_n_q <= ~next_read_half;
+    end
+  end
+
+  assign read_half = ~read_half_n_q;
 
   assign write_a = write & ~write_half;
   assign write_b = write & write_half;

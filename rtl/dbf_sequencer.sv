@@ -17,6 +17,7 @@ module dbf_sequencer #(
   output logic        write_half,
   output logic        block_waiting,
   output logic        proc_half,
+  output logic        half_swap,
   output logic [1:0]  copy_owned,
   input  logic [1:0]  decim,
   input  logic [3:0]  beams,
@@ -169,6 +170,7 @@ module dbf_sequencer #(
 
   assign write_half = write_half_q;
   assign proc_half = proc_half_q;
+  assign half_swap = start_block;
   assign block_waiting = waiting_q;
   assign copy_owned = owned_q;
 

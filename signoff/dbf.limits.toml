@@ -62,10 +62,14 @@ name = ["dac_*"]
 input_ns = [0.0, 3.57]
 output_ns = [0.0, 3.57]
 
-# Throughput: cycles from a block's last input beat to its last beam sample
+# Throughput: cycles from a block's last input beat to its last beam sample.
+# Trial synthesis set the lane count to two. Four lanes take at most 3,750
+# cycles; two lanes add 2,048 beamforming cycles (256 snapshots at 16 instead
+# of 8) and 576 covariance cycles (36 terms over 64 snapshots on 2 lanes
+# instead of 4), so the supported sample rate is 140 MHz x 256 / 6,374.
 [[goal]]
 figure = "bench_block_cycles"
-max = 3750
+max = 6374
 
 # Solver: cycles from a block's last training snapshot to its weight swap
 [[goal]]
