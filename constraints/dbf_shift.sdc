@@ -17,10 +17,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Shifting holds scan_mode and scan_en high: every clock gate passes the clock, the reset
-# synchroniser is bypassed and every scan flop takes its scan input.
+# Shifting holds scan_mode high, so every clock gate passes the clock and the reset synchroniser
+# is bypassed. scan_en is left free and timed as a scan port below, because its tree to every scan
+# flop switches between shift and capture at the shift rate.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # The tree of run m6 reached 3.04 ns at the slow corner (late derate included), against a limit of
 # 3.0 ns: 0.65 ns of it in leaf buffers that a branch buffer beside a bank drove from up to a
@@ -33,6 +34,8 @@ if {[remove_rebuffer_chains]} {
   repair_timing_helper -setup -sequence "sizeup,swap"
 }
 repair_timing_helper -hold
+place_macro_diodes
+global_connect
 release_floorplan_cells
 detailed_placement
 if {[clear_pair_gaps]} {

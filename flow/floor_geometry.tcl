@@ -46,15 +46,15 @@ set row_east [expr {$row_x + $row_width}]
 
 # Memory rows
 # C0 and C1 lie against the north edge. W0 and W1 split the height left
-# between the bank row and the C row, three fifths below them for the lane
-# band (lanes, crossbar, ingest and formatter) and two fifths above for the
-# solver band (solver and sequencer). Both rows start at the west edge and
+# between the bank row and the C row, half below them for the lane band
+# (two lanes, crossbar, ingest and formatter) and half above for the solver
+# band (solver and sequencer), which hold about the same cell area. Both rows start at the west edge and
 # leave a gap of 355 sites.
 set memory_gap [expr {355 * $site_width}]
 set memory_east_x [expr {$core_lx + [snap_down [expr {$memory_width + $memory_gap}] $site_width]}]
 set c_row_y [expr {$core_ly + [snap_down [expr {$core_uy - $core_ly - $memory_height}] $row_height]}]
 set band_rows [expr {int(($c_row_y - $row_top - $memory_height) / $row_height)}]
-set lane_band [expr {round(0.6 * $band_rows) * $row_height}]
+set lane_band [expr {round(0.5 * $band_rows) * $row_height}]
 set w_row_y [expr {$core_ly + [snap_down [expr {$row_top + $lane_band - $core_ly}] $row_height]}]
 set gap_west [expr {$core_lx + $memory_width}]
 set gap_east $memory_east_x

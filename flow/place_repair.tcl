@@ -1,4 +1,4 @@
-# Setup and hold repair after detailed placement, at the slow and the fast corner together
+# Setup repair after detailed placement, at the slow and the fast corner together
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 
@@ -8,8 +8,8 @@ if {[remove_rebuffer_chains]} {
   repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT) -sequence "sizeup,swap"
 }
 
-# Hold at the fast corner, with ideal clocks until the tree exists
-repair_timing -hold -verbose
+# Hold waits for the clock tree. In run m6, 336 hold buffers placed here on ideal clocks stayed to
+# the end, and 339 of the 1,523 hold buffers in m6rr had more than 0.4 ns of hold slack.
 release_floorplan_cells
 detailed_placement
 if {[clear_pair_gaps]} {

@@ -19,6 +19,20 @@ foreach pin $beam_pins {
   set x [expr {$x + [snap_down $step 0.48]}]
 }
 
+# Port buffers beside the moved pins, as the ECO places them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $beam_pins {
+  set bterm [$block findBTerm $pin]
+  set pin_x [[$bterm getBBox] xCenter]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    $inst setLocation $pin_x [expr {round(($c_row_y - 2 * $row_height) * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # Revision budgets
 set outside [at_mean_arrival clk]
 set elem_in [get_ports {elem_valid elem_cfg elem_data[*]}]

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/clock_balance.tcl
+source $flow_dir/memory_crossings.tcl
 
 # Port budgets count from the tree's mean arrival, as after the clock tree.
 set ::clock_tree_built 1
@@ -10,6 +11,16 @@ read_sdc $::env(DBF_SDC)
 set_propagated_clock [all_clocks]
 
 # Pins and positions of every net
+proc changed_nets {before} {
+  set changed {}
+  dict for {name items} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -66,16 +77,16 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
+if {[buffer_memory_crossings 200 [changed_nets $before]]} {
+  detailed_placement
+}
 global_route -end_incremental -allow_congestion
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Every net whose pins changed or moved loses its detailed wires and is routed again.
 set rerouted 0
-dict for {name items} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} {
-    continue
-  }
+foreach name [changed_nets $before] {
   set wire [[[ord::get_db_block] findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
