@@ -156,13 +156,15 @@ Findings of our own work
      - Fix
      - Test or run
    * - O1
-     - Trial synthesis gives about 63,000 logic cells at four lanes and 48,000 at two, against the
-       estimate of 31,000. Two lanes come nearer the estimate, but at D = 4 a block then takes
+     - Trial synthesis gives 62,977 logic cells at four lanes and 48,362 at two, against the
+       estimate of about 31,000. Two lanes come nearer the estimate, but at D = 4 a block then takes
        5,267 cycles plus the solve, more than the 4,480 in which the next block arrives at 8 MS/s.
      - medium
-     - LANES stays at 4, since two lanes cannot serve the specified input rate. The count is
-       reported beside the estimate, and the outline follows the measured area.
-     - Trial synthesis record in ``runs/``, ``workload`` with ``FIGURE block_cycles``
+     - LANES is 2. The requirements accept two to four lanes after trial synthesis, and the count
+       is the one nearest the estimated size (finding 5). They give 8 MS/s only as the rate that
+       four lanes support, not as a target. The block-cycle goal at D = 4 is 6,374 cycles (at
+       least 5.62 MS/s per channel), and faster input is held off with ``elem_ready`` low.
+     - Trial synthesis record in ``runs/``, ``workload`` with ``FIGURE block_cycles`` within 6,374
    * - O2
      - The first solver missed the clock by about 5 ns after placement: the align and accumulate
        stage, the issue decision and the reciprocal square root step were each too deep.
@@ -195,3 +197,113 @@ Findings of our own work
      - Open. Timing repair after routing with the global routes kept, and relief of the Metal5
        overflow over the bank row, are the next runs.
      - Sign-off slack on the routed database, ``signoff/pending``
+
+Change to two lanes
+-------------------
+
+The change from four lanes to two was reviewed in the same way, from the requirements and the
+changed plan alone. It was checked against the outline refit for two lanes: a die of 2,352.96 by
+1,470.42 um and a core of 4,824 sites by 383 rows (2,315.52 by 1,447.74 um) from (18.72, 11.34),
+with the bank row unchanged and centred, the W and C rows from the west edge with the 170.24 um
+window, and the band between the bank row and the C row shared equally by the lane band and the
+solver band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - The bank row, centred in the new core, starts at x = 386.40, but the TopMetal1 grid keeps
+       its first VDD strap at x = 86.60, since the core corner did not move. The VDD straps then
+       fall 48.2 and 117.8 um into every bank. Bank B's pin-side VDD segment (the 38.8 um nearest
+       its pins) gets no strap, and bank A's gets one 1 um from the macro edge. The grid check
+       tests only the pitch, so it passes this grid.
+     - high
+     - No change to the grid. The power grid script already takes the strap phase from the bank
+       row, with a VDD strap 26.6 um into bank A of pair 0 and the others whole pitches from it.
+       In the refit floorplan the row starts at x = 385.92 (386.40 above comes from rounded
+       figures), and the first VDD strap is at x = 64.52. The fault was in the floorplan section,
+       which still gave x = 86.60. It now states the rule and gives 64.52. The grid check still
+       tests the strap width and pitch only.
+     - Floorplan check on the refit placed database (run ``t1``: grid PASS). Sign-off grid, LVS
+       and static IR on the routed two-lane run ``t3rr``, in progress
+   * - 12
+     - With beam_ready held low, the beamformer is to stop at a gate boundary "when its output
+       buffer is full". At two lanes a gate's beams reach the buffer in two pairs, the second
+       after the next gate has started, so beats of the gate just ended are still in flight at
+       every boundary. With one free place at a boundary the next gate issues, and six or more
+       beats then arrive for that place. The interface page gives neither the buffer depth nor
+       the stop rule, so the testbench cannot check it.
+     - medium
+     - The RTL already counts the beats of gates already issued (``credit_ok``, ``credit_spare``
+       and ``ring_space``). The buffer holds 10 beats (an eight-beat ring and the two skid
+       registers). A beat is owed from the issue of its gate until it is taken. A gate issues only
+       while at most 10 beats are owed, and its second pair of beams waits under the same rule. A
+       beam that finds the ring full waits in its lane. The interface page now states the depth
+       and the rule as seen at the ports. With ``beam_ready`` low the block stops within one gate,
+       with at most 12 beats formed and not taken.
+     - ``backpressure``: five blocks at full input rate with settings and steering changed on the
+       way, while ``beam_ready`` alternates between low stretches of 500 to 6,000 cycles and
+       stretches of 200 to 3,200 cycles in which it is high seven cycles in eight at random. Every
+       beat is checked in order against the model, a waiting beat must not change, and a watchdog
+       fails the run after 40,000 cycles without progress. The bench does not count the beats
+       held during a stall
+   * - 13
+     - The integration notes still give the block as 2,437.44 by 1,523.34 um and ask the top level
+       for VDD feeds at y = 50 to 1,250 and VSS feeds at 150 to 1,150. The floorplan's drop
+       derivation takes VDD to 1,450 and VSS to 1,550, which lies outside the 1,470.42 um die.
+       With the integration notes' feeds the VSS straps run 309 um past their last feed instead
+       of 200 um, and that term of the drop grows from 0.66 to 1.6 mV.
+     - low
+     - The integration notes give the refit outline (die 2,352.96 x 1,470.42 um, core 2,315.52 x
+       1,447.74 um from (18.72, 11.34)) and one list of feed points. VDD has 264, on the TopMetal1
+       straps at x = 64.52 + k x 69.60 up to 2,291.72 and y = 50, 250, ... 1,450. VSS has 231, at
+       x = 99.32 + k x 69.60 up to 2,326.52 and y = 150, 350, ... 1,350. ``make power-sources``
+       writes sign-off's sources from the floorplan database, and they match the list. The
+       floorplan's drop derivation uses the same feeds, where the longest strap end is 150 um
+       (0.37 mV).
+     - Sign-off static IR with its sources at exactly those crossings, on the routed two-lane run
+       ``t3rr``, in progress. The sources in the sign-off configuration are those of run ``t1``'s
+       floorplan database
+   * - 14
+     - The solver section calls 1,000 cycles the specification's target. The specification's
+       limit is 1,100 cycles from a block's last training snapshot to its weights, which is the
+       status field C = S + 3. The 1,000 cycles are the plan's own budget for S (finding 7).
+     - low
+     - The solver section now calls 1,000 cycles from start to done (S, 951 used) the design's
+       own budget, and 1,100 cycles the specification's limit on the status field C, which reads
+       954 at two lanes, 146 inside it. The plan's workload entry no longer calls 1,100 the
+       solver's budget.
+     - ``workload``, ``FIGURE solver_cycles`` of at most 1,100 (954 in the bench's workload run)
+   * - 15
+     - The data flow section says that processing of one block must end before the next block has
+       arrived. At two lanes this fails for any D = 4 input above 5.76 MS/s. At 8 MS/s a block
+       arrives every 4,480 cycles and takes 6,221, and the interface page holds such input off.
+     - low
+     - The data flow section now gives the condition for the supported rate. Up to that rate a
+       block's processing ends before the next block has arrived, and above it (8 MS/s, for
+       example) sample beats are held off with ``elem_ready`` low and none is lost. The interface
+       page gives the outcome of faster input.
+     - ``backpressure`` at full input rate, with no beat lost, and ``decimation``, whose input is
+       held off at D = 1 and D = 2
+
+The other areas held. The covariance pass makes 18 rounds of 64 reads, writes two C0 terms a round
+while the next round runs, and drains two terms before the solver starts. In beamforming the banks
+are read once a gate while ingest writes the other half, and W0 and W1 are read in every cycle,
+with no solver write outside the solve. The cycle table gives 5,267 + C, which is 6,221 cycles at
+S = 951 and 6,367 with C at its limit of 1,100, both within 6,374, and its formula matches every
+decimation in the table. The rates follow from 140 MHz x 256 / N (5.62 MS/s at the goal, 5.76 MS/s
+at S = 951 and D = 4), and the workload's 24.87 cycles a snapshot is the 6,367-cycle block. The core
+holds (972,000 + 768,760) um2 at 51.9%, and the die is 1.600:1. With W0 and W1 at y = 994.14 the
+lane band and the solver band each keep about 745,000 um2 clear of keep-outs. The 972,000 um2 of
+cells over the 1.60 mm2 clear above the bank row is 61%, as for run ``m3``'s cells in the four-lane
+outline. The solver band keeps its contents and nearly its area, while the lane band loses two lanes.
+The west edge carries 227 pins (4.66 and 3.37 um apart) and the east 166 (8.77 um for the beam
+pins), and revision B puts 38 pins in the 166 um usable window, all far above the 0.48 um track
+pitch. The window ends 203 um west of the die's middle, and ``clk`` at x = 1,176.48 stays in the
+centre pair gap (1,131.58 to 1,221.60).

@@ -4,7 +4,7 @@ Floorplan
 The floorplan follows the data flow from the south edge up. The eight sample banks stand in one
 row along the south edge, turned so that each pair faces across a channel that holds its capture,
 pin and half-select logic. The captured samples leave the channels at their north ends into the
-lane band, where the crossbar bus runs east and west under the four lanes. W0 and W1 lie over the
+lane band, where the crossbar bus runs east and west under the two lanes. W0 and W1 lie over the
 lanes with their pins down, the solver band follows, and C0 and C1 close the block against the
 north edge. The DAC bus crosses the bank row on Metal5 from its first register stage at the east
 edge to its second at the west edge.
@@ -13,12 +13,12 @@ edge to its second at the west edge.
 
                                 north edge
      +---------------------------------------------------------------------------+
-     |[ C0                          ]  gap  [ C1                          ]      | 1443.96
+     |[ C0                          ]  gap  [ C1                          ]      | 1391.04
      |                 solver band (solver, sequencer)                           |
-     |[ W0                          ]  gap  [ W1                          ]      | 1088.64
-     |elem  ingest     lane 0   lane 1  formatter  lane 2   lane 3          beam|
+     |[ W0                          ]  gap  [ W1                          ]      |  990.36
+     |elem  ingest     lane 0   lane 1  formatter                            beam|
      |pins       ======= 192-bit crossbar bus along the band =======         pins|  660.74
-     |dac_out  | A |ch| B |gap| A |ch| B |gap| A |ch| B |gap| A |ch| B |  dac_in|
+     |dac_out  | A |ch| B |gap| A |ch| B |gap| A |ch| B |gap| A |ch| B |   dac_in|
      |stage 2  | pair 0   |   | pair 1   |   | pair 2   |   | pair 3   |  stage 1|
      |         |          |   |    DAC bus on Metal5 over the row       |        |   64.26
      +---------------------------------------------------------------------------+
@@ -32,29 +32,34 @@ Outline
 The outline is set by 52% utilization, counted as standard cells and macros over the core, and an
 aspect ratio of 1.6:1, long east-west. The twelve macros take 768,760 um2 (eight 256x48 banks of
 70,850 um2 and four 64x64 memories of 50,490 um2). The plan estimated 600,000 um2 of standard cells
-with scan, the clock tree and repair, for a core of 2.63 mm2. The full RTL needs about twice that.
-Routed run ``m3`` ended with 1,244,000 um2 of cells (scan, the tree, hold buffers and antenna diodes
-included), so we size the core for 1,260,000 um2: 2,028,760 / 0.52 = 3,901,000 um2, or
-2,498 x 1,561 um at 1.6:1. The first outline, sized for the placed cells alone (2,400.00 x
-1,500.66 um), ended routing at 55.9%.
+with scan, the clock tree and repair, for a core of 2.63 mm2. The full RTL needs more, so we size
+the core for the cells of the routed database. At two lanes synthesis gives 744,092 um2 of logic.
+In the four-lane runs the cell area grew 1.306 times from the synthesis of ``m6`` to the repaired
+routed database of ``m6rr`` (958,924 to 1,252,515 um2, with scan, the tree, hold buffers and
+antenna diodes), so we plan for 972,000 um2 of cells. The core is then (972,000 + 768,760) / 0.52 =
+3,347,600 um2, or 2,314 x 1,446 um at 1.6:1. Sizing for the placed cells alone is not enough. Run
+``m3``'s outline was sized that way and ended routing at 55.9%.
 
-The core is then rounded up to whole placement sites (0.48 um) and rows (3.78 um). The margins
-between die and core keep the core's corner on the routing grid (0.48 um across, 0.42 um up) and
-bring the die back to 1.6:1.
+The core is then rounded to whole placement sites (0.48 um) and rows (3.78 um), at 4,824 sites by
+383 rows, which holds the planned cells at 51.9%. The margins between die and core keep the core's
+corner on the routing grid (0.48 um across, 0.42 um up) and bring the die to 1.600:1.
 
 ============== ================================ ==============================
 Item           Core                             Die
 ============== ================================ ==============================
-Size           2,498.88 x 1,561.14 um           2,536.32 x 1,583.82 um
-Grid           5,206 sites by 413 rows          core plus 18.72 um east and
+Size           2,315.52 x 1,447.74 um           2,352.96 x 1,470.42 um
+Grid           4,824 sites by 383 rows          core plus 18.72 um east and
                                                 west, 11.34 um north and south
 Lower left     (18.72, 11.34)                   (0, 0)
-Aspect ratio   1.601                            1.601
+Aspect ratio   1.599                            1.600
 ============== ================================ ==============================
 
-Only the die and core settings change when the outline is refit: every other position
-below is computed from the core box (the bank row is centred, the memory rows are taken from the
-north and west edges, and the bands share the height in between).
+The four-lane runs up to ``m6rr`` used a core of 2,498.88 x 1,561.14 um (die 2,536.32 x
+1,583.82 um), sized in the same way for 1,260,000 um2 of cells.
+
+When the outline is refit, only the die and core settings change. Every other position below is
+computed from the core box (the bank row is centred, the memory rows are taken from the north and
+west edges, and the bands share the height in between).
 
 Macros
 ~~~~~~
@@ -69,33 +74,35 @@ write bus, the reset and the scan pins.
 
 The 64x64 memories are 784.48 x 64.36 um with their pins on the south edge and are not turned.
 C0 and C1 lie against the north edge. W0 and W1 split the height between the bank row and the C row
-three to two, which gives the lane band (lanes, crossbar, ingest and formatter) 80 rows and the
-solver band (solver and sequencer) the rest. Both rows start at the west edge of the core and leave
-the same gap of 170.24 um, from x = 803.20 to 973.44, which ends 295 um west of the middle of the
-die. The gap is the only way between the two bands besides the east end, and in revision B it is
-the beam pin window.
+in half, because at two lanes the lane band (two lanes, crossbar, ingest and formatter) and the
+solver band (solver and sequencer) hold about the same cell area. The lane band then runs from the
+top of the bank row (y = 660.74) to W0 (990.36), 330 um, and the solver band from the top of W0
+(1,054.72) to C0 (1,391.04), 336 um. At four lanes the lane band took three fifths. Both rows start
+at the west edge of the core and leave the same gap of 170.24 um, from x = 803.20 to 973.44, which
+ends 203 um west of the middle of the die. The gap is the only way between the two bands besides
+the east end, and in revision B it is the beam pin window.
 
 ======================= ===================== ============ ====================== ==========
 Instance                Master                Orientation  Lower left (um)        Pins face
 ======================= ===================== ============ ====================== ==========
-u_bank_pair_0.u_bank_a  256x48                R90          (477.60, 64.26)        east
-u_bank_pair_0.u_bank_b  256x48                MXR90        (686.40, 64.26)        west
-u_bank_pair_1.u_bank_a  256x48                R90          (895.20, 64.26)        east
-u_bank_pair_1.u_bank_b  256x48                MXR90        (1104.00, 64.26)       west
-u_bank_pair_2.u_bank_a  256x48                R90          (1312.80, 64.26)       east
-u_bank_pair_2.u_bank_b  256x48                MXR90        (1521.60, 64.26)       west
-u_bank_pair_3.u_bank_a  256x48                R90          (1730.40, 64.26)       east
-u_bank_pair_3.u_bank_b  256x48                MXR90        (1939.20, 64.26)       west
-u_cov0 (C0)             64x64                 R0           (18.72, 1504.44)       south
-u_cov1 (C1)             64x64                 R0           (973.44, 1504.44)      south
-u_weights.u_w0 (W0)     64x64                 R0           (18.72, 1126.44)       south
-u_weights.u_w1 (W1)     64x64                 R0           (973.44, 1126.44)      south
+u_bank_pair_0.u_bank_a  256x48                R90          (385.92, 64.26)        east
+u_bank_pair_0.u_bank_b  256x48                MXR90        (594.72, 64.26)        west
+u_bank_pair_1.u_bank_a  256x48                R90          (803.52, 64.26)        east
+u_bank_pair_1.u_bank_b  256x48                MXR90        (1012.32, 64.26)       west
+u_bank_pair_2.u_bank_a  256x48                R90          (1221.12, 64.26)       east
+u_bank_pair_2.u_bank_b  256x48                MXR90        (1429.92, 64.26)       west
+u_bank_pair_3.u_bank_a  256x48                R90          (1638.72, 64.26)       east
+u_bank_pair_3.u_bank_b  256x48                MXR90        (1847.52, 64.26)       west
+u_cov0 (C0)             64x64                 R0           (18.72, 1391.04)       south
+u_cov1 (C1)             64x64                 R0           (973.44, 1391.04)      south
+u_weights.u_w0 (W0)     64x64                 R0           (18.72, 990.36)        south
+u_weights.u_w1 (W1)     64x64                 R0           (973.44, 990.36)       south
 ======================= ===================== ============ ====================== ==========
 
 The pairs stand 417.60 um apart (870 sites). Inside a pair, bank B starts 208.80 um (435 sites)
 east of bank A, which leaves a channel of 90.02 um, and the gap to the next pair is 90.02 um as
-well. The bank row runs from x = 477.60 to 2,057.98, so the zones beside it are about 460 um wide. The
-pair pitch is a multiple of the power grid's strap pitch (see below). Every macro's lower left
+well. The bank row runs from x = 385.92 to 1,966.30, so the zones beside it are about 367 um wide.
+The pair pitch is a multiple of the power grid's strap pitch (see below). Every macro's lower left
 corner lies on a site and row boundary of the core and on the 0.005 um manufacturing grid.
 
 Keep-outs and blockages
@@ -121,8 +128,17 @@ Over the banks only Metal5 runs east and west, so any net between a channel or z
 neighbour across a bank must use it. In run ``m3`` the lane logic had spilled into the channels and
 the zones (about 200,000 um2 of it in the two zones), and the crossings overflowed Metal5 over the
 middle of the row. Detailed routing then detoured such nets up to six times their length (a
-158 um net of lane 3 was routed over 985 um). With the whole row soft-blocked, the zones hold only
-the DAC registers and buffers, and the channels only the cells placed with the floorplan.
+158 um net of lane 3 was routed over 985 um). Since run ``m4`` the whole row is soft-blocked, and
+the channels hold only the cells placed with the floorplan.
+
+The two zones, each about 367 um wide and as tall as the row, hold the DAC bus's two register
+stages and the repeaters beside them, stage 1 next to the ``dac_in`` pins in the east zone and
+stage 2 next to the ``dac_out`` pins in the west zone. Their size is what the bank row leaves of a
+core whose width is set by 52% utilization at 1.6:1, so they cannot be made smaller without
+breaking one of those targets. Run ``t2`` opened them to placement at half density (partial
+blockages at 50%) and stopped in detailed placement, because the 256 registers of the two DAC
+stages failed the placed-in-rows check (DPL-0004, then DPL-0033). The zones therefore stay
+soft-blocked.
 
 Cells placed with the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,10 +149,10 @@ A few groups of cells are placed by the floorplan itself and kept there (placeme
   the height of its ``dac_in`` pin. Stage 2 stands in the same way at the west edge beside the
   ``dac_out`` pins. The two stages have no other pull, so the placer would otherwise leave them
   anywhere along the bus and let the bus cross the lane band. The port segments are then a few
-  micrometres and the register-to-register segment takes the 1.8 mm across the row.
+  micrometres and the register-to-register segment takes the 2.3 mm between the columns.
 * The registers that drive the beam outputs stand at the foot of the memory gap, just below W0's
   keep-out. The formatter follows them, and revision B's pins at the top of the gap are about
-  0.35 mm away.
+  0.5 mm away.
 * Every cell on a bank pin's net stands in the channel at the height of its pin: the capture
   registers nearest the pin edge, then the address, request and write-enable registers and the tie
   cells of the mask, test and delay pins, and the shared write-data register in the middle of the
@@ -161,19 +177,19 @@ on a routing track. Wide buses are spread evenly over their span in bit order, f
 Pins                                                  Edge  Span (um)               Pitch (um)
 ===================================================== ===== ======================= ==========
 ``dac_out[0..127]``                                   west  64.26 to 660.74         4.66
-``elem_valid``, ``elem_ready``, ``elem_cfg``,         west  660.74 to 1126.44       4.70
+``elem_valid``, ``elem_ready``, ``elem_cfg``,         west  660.74 to 990.36        3.33
 ``elem_data[0..95]``
 ``dac_in[0..127]``                                    east  64.26 to 660.74         4.66
-``beam_valid``, ``beam_ready``, ``beam_status[1:0]``, east  660.74 to 1126.44       12.26
+``beam_valid``, ``beam_ready``, ``beam_status[1:0]``, east  660.74 to 990.36        8.67
 ``beam_index[1:0]``, ``beam_data[0..31]``
-``clk``                                               south x = 1,268.16 (middle)
+``clk``                                               south x = 1,176.48 (middle)
 ``rst_n``, ``scan_en``, ``scan_mode``                 south within 10 um of ``clk``
 ``scan_in[k]``, ``scan_out[k]``                       south middle of the k-th      4.8
                                                             sixth of the edge
 ===================================================== ===== ======================= ==========
 
 ``dac_in[i]`` and ``dac_out[i]`` stand at the same height, so bit *i* crosses the bank row on one
-Metal5 track. The clock enters below the centre gap of the bank row (x = 1,222.78 to 1,312.80), where
+Metal5 track. The clock enters below the centre gap of the bank row (x = 1,131.10 to 1,221.12), where
 the trunk runs north. In revision B the beam pins move to the north edge between x = 803.20 and
 973.44.
 
@@ -187,7 +203,8 @@ Metal1    Rails on every standard-cell row         0.44 um 3.78 um
 Metal5    Straps over C0, C1, W0 and W1 only       2.0 um  VDD at 6, 28 and 50 um and VSS at 17,
                                                            39 and 61 um above the macro's bottom
 TopMetal1 Straps over the whole block, VDD and VSS 2.2 um  69.60 um for each supply, the two 34.80 um
-          alternating, the block's supply pins             apart, the first VDD strap at x = 86.60
+          alternating, the block's supply pins             apart, a VDD strap 26.6 um into bank A of
+                                                           pair 0 (first VDD strap at x = 64.52)
 ========= ======================================== ======= ==========================================
 
 Metal1 and Metal5 both run east-west in this kit, so Metal5 straps cannot feed the rails. The
@@ -200,10 +217,14 @@ feeds the block where its TopMetal2 straps cross the TopMetal1 pins.
 
 A bank's supply pins are Metal4 stripes 2.81 um wide across the whole bank. VDD! covers the 38.8 um
 nearest the pin edge and VDDARRAY! the 73.3 um at the back, so each bank needs a VDD strap over both
-segments and a VSS strap anywhere over it. With the strap pitch at a sixth of the pair pitch and the
-first VDD strap 26.6 um into bank A, every bank has both and every channel and pair gap has a strap
-of each supply for its rows. Every strap lies at least 12 um inside the segment or space that it
-serves.
+segments and a VSS strap anywhere over it. The strap pitch is a sixth of the pair pitch, and the
+grid takes its phase from the bank row, not from the core, with a VDD strap 26.6 um into bank A of
+pair 0. Every bank then has both and every channel and pair gap has a strap of each supply for its
+rows, whatever the outline. Every strap lies at least 12 um inside the segment or space that it
+serves. In the refit outline, for example, bank A of pair 0 spans x = 385.92 to 504.70, with its
+VDD straps at 412.52 (VDDARRAY!) and 482.12 (VDD!) and a VSS strap at 447.32. Counting back five
+pitches puts the first VDD strap at x = 64.52 and the first VSS strap at 99.32, and both supplies
+have 33 straps, the last at 2,291.72 and 2,326.52.
 
 Current estimate
 ^^^^^^^^^^^^^^^^
@@ -233,10 +254,12 @@ Strap pitch and width
 The specification allows a static drop of 3% per supply, 36 mV. The top level's own grid drops too,
 so we keep half of it, 18 mV, for the block. The block is fed only where the top level's TopMetal2
 straps cross its TopMetal1 pins. We assume TopMetal2 straps of each supply every 200 um, VDD and VSS
-alternating 100 um apart (VDD at y = 50, 250, ... 1,450 and VSS at y = 150, 350, ... 1,550 in the
-block's coordinates), which the integration notes require of the top level. A TopMetal1 strap of
-width *w* has 0.021 / *w* ohm/um, a Metal1 rail 0.307 ohm/um, and a stack of vias from a rail to a
-2.2 um strap about 18 ohm (five cuts of 20 ohm on each of Via1 to Via4, two of 4 ohm on TopVia1).
+alternating 100 um apart, VDD from y = 50 to 1,450 um and VSS from 150 to 1,350 um. The integration
+notes list these crossings and require them of the top level. The TopMetal1 straps run the whole
+height of the die, so the longest strap end beyond a feed is the 150 um of each VSS strap below its
+first feed. A TopMetal1 strap of width *w* has 0.021 / *w* ohm/um, a Metal1 rail 0.307 ohm/um, and
+a stack of vias from a rail to a 2.2 um strap about 18 ohm (five cuts of 20 ohm on each of Via1 to
+Via4, two of 4 ohm on TopVia1).
 
 With straps of each supply *s* = 69.6 um apart and feeds *L* = 200 um apart, the worst drops are:
 
@@ -244,11 +267,11 @@ With straps of each supply *s* = 69.6 um apart and feeds *L* = 200 um apart, the
 Path                                     Formula                             Drop
 ======================================== =================================== ============
 Rail between two straps                  J h r1 s^2 / 8, h = 3.78 um         0.04 mV
-Rail beyond the last strap (90 um, west) J h r1 l^2 / 2                      0.24 mV
+Rail beyond the last strap (81 um, west) J h r1 l^2 / 2                      0.19 mV
 Via stack at a rail                      J h s x 18 ohm                      0.24 mV
-TopMetal1 strap beyond the last feed     J s (0.021 / w) l^2 / 2, l = 200 um 0.66 mV
+TopMetal1 strap beyond the last feed     J s (0.021 / w) l^2 / 2, l = 150 um 0.37 mV
 Bank on one strap (4.2 mA over 596 um)   i r L^2 / 8, plus its via stacks    0.6 mV
-Worst sum                                                                    about 1.2 mV
+Worst sum (a bank at a strap end)                                            about 1.0 mV
 ======================================== =================================== ============
 
 The drop is under a tenth of the budget, and the terms grow only with *s* (and *s* squared in the
@@ -266,8 +289,8 @@ under 2 mV, as estimated. The peaks lie on rails that run beyond the last strap 
 into dense logic, at the west edge (the DAC stage 2 column and ingest, 90 um past the first VSS
 strap) and at the east end of the memory gap (62 um past the last VDD strap), and they are larger
 than the simple rail model gives there. With the cells west of x = 100 unpowered, the VSS peak fell
-to 3.8 mV, so the drop follows the local load. Sign-off takes the same crossings as its power
-sources: every TopMetal1 strap of a supply at each of that supply's TopMetal2 heights above.
+to 3.8 mV, so the drop follows the local load. Sign-off takes the crossings that the integration
+notes list as its power sources, which ``make power-sources`` writes from the floorplan database.
 
 Metal5 over the bank row
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -168,6 +168,34 @@ For each block and each enabled beam:
 A successful solve sets the weights valid bit of each beam it solved and clears the others. The
 solve is skipped when no enabled beam has a valid steering vector. Disabled beams give no beats.
 
+Rates
+-----
+
+The block processes one block while the next one arrives, so the input rate that it keeps up with
+is set by its processing time *N*, the cycles from a block's last input beat to its last beam
+sample. The supported sample rate per channel is 140 MHz x 256 / *N*. With two lanes and D = 4 the
+specification's goal is *N* of at most 6,374 cycles, so the block supports at least 5.62 MS/s per
+channel. The measured *N* is the ``FIGURE block_cycles`` of the testbench's workload run, and the
+specification's block schedule gives *N* for every decimation. Faster input is not lost but held
+off, as the table below gives.
+
+Output buffer
+-------------
+
+The block holds up to 10 output beats, in an eight-beat ring and the two registers of the output
+skid buffer (the output register and one spare). A beat is owed from the start of its gate until
+it is taken at the port, and a taken beat stops counting one cycle after its transfer. A gate
+starts only while at most 10 beats are owed, and it then owes one beat for each enabled beam at
+once. Beams 2 and 3 of a gate are formed in its second eight cycles, which start under the same
+rule. The status beat is written only while at most 9 beats are owed, and is then owed itself. A
+beam sample that finds the ring full waits in its lane.
+
+With ``beam_ready`` held low the beamformer therefore stops within one gate, with at most 10 beats
+in the output buffer and at most two more in the lanes. When ``beam_ready`` rises again, these
+beats leave one a cycle for as long as it stays high, and processing resumes as they are taken. On
+the input side the block goes on taking beats until the free half is full, holds up to two more in
+its input buffer and then lowers ``elem_ready``.
+
 Where requests meet
 -------------------
 
@@ -192,12 +220,12 @@ A vector completed while a solve uses C1                    The commit waits for
 A vector completed while both copies of that beam belong    The commit and all later beats wait until the older block's
 to blocks whose solves have not ended                       solve has ended, whatever its result, and whether or not
                                                             the beam was enabled in either block
-A decimation that makes processing longer than 4,480        The input slows down: sample beats wait with ``elem_ready``
-cycles (D = 1)                                              low, and nothing is lost
+Input faster than the supported rate of its decimation      The input slows down: sample beats wait with ``elem_ready``
+(8 MS/s, for example)                                       low, and nothing is lost
 All beams disabled                                          Only the status beat of each block comes out, with result 2
-Long ``beam_ready`` low with input at full rate             The beamformer stops at a gate boundary when its output
-                                                            buffer is full. Once both halves hold blocks,
-                                                            ``elem_ready`` falls. Nothing is lost
+Long ``beam_ready`` low with input at full rate             The beamformer stops within one gate once 10 beats are
+                                                            owed, as the output buffer section gives. Once both
+                                                            halves hold blocks, ``elem_ready`` falls. Nothing is lost
 An enabled beam without a steering vector                   Zero samples with status 3. The other beams are solved
 A solve that aborts before any successful solve             Every enabled beam gives zero samples with status 3
 Reset between the two beats of a snapshot                   The held beat is dropped with everything else until START,

@@ -27,21 +27,27 @@ the sequencer processes the full half while the next block arrives.
 
 Processing runs three phases one after the other.
 
-#. Covariance. The four lanes read the training snapshots (every D-th gate) from all four banks of
+#. Covariance. The two lanes read the training snapshots (every D-th gate) from all four banks of
    the processing half, one snapshot a cycle. The crossbar hands each lane the two channels of one
    of the 36 lower-triangle terms, ``R_pq = sum x_p conj(x_q)`` with p >= q. Terms are the outer loop
-   and snapshots the inner loop, so each lane needs one accumulator. Nine rounds of four terms take
-   576 cycles at D = 4.
+   and snapshots the inner loop, so each lane needs one accumulator. In round *r* lane *l* forms
+   term 2\ *r* + *l*, and 18 rounds of two terms take 1,152 cycles at D = 4.
 #. Solve. The solver adds the diagonal loading, factors the loaded 8x8 matrix by Cholesky, and for
    each beam to be solved computes ``w = R^-1 a / (a^H R^-1 a)`` by forward and back substitution.
    It writes the weights into the shadow half of the weight memories and then swaps the halves.
-#. Beamforming. For every gate, lane *b* forms beam *b* as ``sum conj(w_bc) x_c`` over the eight
-   channels, one channel a cycle, so a gate takes 8 cycles and the block 2,048. The formatter
-   rounds, saturates and serializes the enabled beams, and ends the block with a status beat.
+#. Beamforming. A beam is ``sum conj(w_bc) x_c`` over the eight channels, one channel a cycle. In
+   the first eight cycles of a gate lane *l* forms beam *l*, and in the second eight beam *l* + 2,
+   so a gate takes 16 cycles and the block 4,096. The formatter rounds, saturates and serializes
+   the enabled beams, and ends the block with a status beat.
 
-At 8 MS/s per channel a block of 256 gates arrives every 4,480 cycles of ``clk``, so processing of
-one block must end within that time. The goal is 3,750 cycles from a block's last input beat to its
-last beam sample, which leaves margin for the output stream to be held off for a while.
+The goal is 6,374 cycles from a block's last input beat to its last beam sample. It is the 3,750
+cycles that four lanes were given for 8 MS/s per channel (4,480 cycles a block), plus the 2,048
+beamforming and 576 covariance cycles that two lanes add. The supported sample rate per channel is
+140 MHz x 256 / block cycles, which is at least 5.62 MS/s at the goal. Up to that rate a block's
+processing ends before the next block has fully arrived, so sample beats never wait for a free
+half. Above it, at 8 MS/s for example, the next block fills the free half before the processing
+half is done, and sample beats are then held off with ``elem_ready`` low until that half is free
+again. No beat is lost. The interface page states the rate and the outcome of faster input.
 
 Units
 -----
@@ -65,9 +71,11 @@ Wrappers           ``dbf_sram_256x48``, ``dbf_sram_64x64`` (macro and its captur
                    ``dbf_clock_gate`` (sg13g2_slgcp_1), ``dbf_sync`` (two-stage synchroniser)
 ================== =====================================================================================
 
-``LANES`` on the top module sets the lane count. Four lanes form one beam each. Two lanes form two
-beams each, in 16 cycles a gate, which limits the input to about 5.7 MS/s per channel. Three lanes
-would split a beam's sum over two lanes and are not offered.
+``LANES`` on the top module sets the lane count, and the block is built with two, which form two
+beams each. ``LANES`` = 4 still builds, with one beam a lane in 8 cycles a gate. Three lanes would
+split a beam's sum over two lanes and are not offered. With two lanes ``u_lane_2`` and ``u_lane_3``
+stay in the RTL as empty instances, so that the floorplan scripts find the same names at
+either count. The RTL freeze section gives the reason for two lanes.
 
 Memories
 --------
@@ -95,6 +103,26 @@ weights of channel *c* in half *h* live at address 8\ *h* + *c* of W0 and W1, th
 bits [31:0] and the odd beam in [63:32]. The weight memories write one beam at a time through the
 macro's bit mask. The byte masks of the other memories are tied high, the BIST ports are off, and
 ``A_DLY`` is tied to 1 as the macro's datasheet asks.
+
+The lanes use the memories as follows with two lanes.
+
+============= ========================================== ==============================================
+Memory        Covariance                                 Beamforming
+============= ========================================== ==============================================
+Sample banks  The four banks of the processing half,     The four banks of the processing half, once a
+              one training snapshot a cycle              gate. The capture registers hold the gate for
+                                                         its 16 cycles
+C0            Two terms a round, one a cycle, lane 0's   Not used
+              term first
+W0            Not used                                   Beam 0 (bits [31:0]) to lane 0 and beam 1
+                                                         (bits [63:32]) to lane 1, in cycles 0 to 7 of
+                                                         a gate
+W1            Not used                                   Beam 2 to lane 0 and beam 3 to lane 1, in
+                                                         cycles 8 to 15 of a gate
+============= ========================================== ==============================================
+
+Each weight read goes to both W0 and W1, so each is read in all 16 cycles of a gate although its word
+is used in only eight of them.
 
 Number formats
 --------------
@@ -137,8 +165,9 @@ Clocking and test
 -----------------
 
 There is one clock and no asynchronous input but ``rst_n``. Clock gates with a test enable
-(``dbf_clock_gate`` around sg13g2_slgcp_1) stop each lane when it has no work (every lane works in
-covariance, only enabled beams' lanes in beamforming) and the solver outside its solve.
+(``dbf_clock_gate`` around sg13g2_slgcp_1) stop each lane when it has no work and the solver outside
+its solve. Every lane works in covariance. In beamforming lane *l* works when beam *l* or beam *l* + 2
+is enabled, and then forms both beams, since the formatter drops the samples of a disabled beam.
 
 Full scan has six chains, balanced within one register, stitched by placement and shifted at
 50 MHz in the ``shift`` mode with ``scan_en`` and ``scan_mode`` high.
@@ -179,11 +208,13 @@ the design. It checks every output beat in order, the DAC bus in every cycle and
 ============== ===========================================================================================
 Run            Purpose
 ============== ===========================================================================================
-workload       Sustained 8 MS/s, four beams, ``beam_ready`` high, the clutter case. Prints
+workload       Sustained input at one snapshot every 24.87 cycles (5.63 MS/s, at which a D = 4
+               block with the solver at the specification's limit of 1,100 cycles ends as the next
+               one arrives), four beams, ``beam_ready`` high, the clutter case. Prints
                ``FIGURE block_cycles`` and ``FIGURE solver_cycles`` and gives the activity for power
 backpressure   Input at full rate, long and random output stalls, settings changed in the next block
 first_block    A zero first block at zero loading, reset in mid-solve, a beam never solved before
-decimation     Each value of D, with the input held off at D = 1
+decimation     Each value of D, with the input held off at D = 1 and D = 2
 beams          All beams disabled, subsets, a failing solve, a beam without a steering vector
 steering       Held steering commits, a vector split over a block boundary, configuration beats between
                the beats of a snapshot
@@ -202,13 +233,29 @@ insertion delay and skew, utilization, and the floorplan and pin checks.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from commit fb3f282. The routed runs called for one last change there: lane 0's
-hold register fed the formatter below the weight memories and C0 and the sequencer above them, so
-the logic between was placed behind W0 and missed setup by 1.2 ns even after repair (run ``m4r``).
-Lane 0 now keeps a copy of that register for C0 and the sequencer. The other misses of those runs
-(detours across the bank row, hold at the SRAM pins, the clock skew and the unknown ``scan_out``
-bit from the order of a scan chain) are matters of the flow. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL was first frozen from commit fb3f282, at four lanes. The routed runs called for one last
+change there: lane 0's hold register fed the formatter below the weight memories and C0 and the
+sequencer above them, so the logic between was placed behind W0 and missed setup by 1.2 ns even
+after repair (run ``m4r``). Lane 0 now keeps a copy of that register for C0 and the sequencer. The
+other misses of those runs (detours across the bank row, hold at the SRAM pins, the clock skew and
+the unknown ``scan_out`` bit from the order of a scan chain) are matters of the flow.
+
+After that freeze the lane count changed from four to two. The lane count is set after trial
+synthesis, within two to four, at the count that comes nearest the estimated size of about 31,000
+standard cells. With the flow's settings the trial synthesis gave 48,362 logic cells at two lanes
+and 62,977 at four, so two lanes come nearer. We had kept four lanes for 8 MS/s per channel, but
+the specification gives 8 MS/s only as the rate that four lanes support, not as a target. The
+block-cycle goal and the supported rate follow the lane count, as the data flow section derives.
+
+The same change gives each bank pair its own copy of the read half. In the routed timing of the
+four-lane run ``m6rr``, the sequencer's ``proc_half`` fanned out across the bank row to the bank
+address registers and missed setup by 0.237 ns on 9 endpoints. Each pair now loads its copy on the
+sequencer's half swap, so no single register drives the address registers of all four pairs. The
+copies are stored inverted, which keeps synthesis from merging them with each other or with the
+sequencer's register.
+
+The freeze is declared again from the two-lane commit dbcf53b. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and its commit names that reason.
 Coverage (90% of lines and branches) is part of every CI run.
 
 Revision B

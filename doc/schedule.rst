@@ -1,5 +1,5 @@
 The sequencer runs one block at a time through covariance, solve and beamforming, and starts each
-phase as the last one drains. The table follows one block at D = 4 with four lanes, four beams and
+phase as the last one drains. The table follows one block at D = 4 with two lanes, four beams and
 ``beam_ready`` high. Cycle 0 is the cycle in which the block's last input beat is taken, and a cycle
 number is the cycle in which the named register holds its value.
 
@@ -19,42 +19,45 @@ number is the cycle in which the named register holds its value.
    * - Covariance fill: bank pins, SRAM, capture, crossbar into operands, partial products, terms
      - 6
      - first accumulate in 9
-   * - Covariance reads, 9 rounds of 64 snapshots with no gap between rounds
-     - 576
-     - issued 3 to 578, accumulated 9 to 584
+   * - Covariance reads, 18 rounds of 64 snapshots with no gap between rounds
+     - 1,152
+     - issued 3 to 1,154, accumulated 9 to 1,160
    * - Last training accumulate, *T*
      -
-     - 584
-   * - Last round's four terms from the holding register into C0
-     - 4
-     - 585 to 588
+     - 1,160
+   * - Last round's two terms from the holding registers into C0
+     - 2
+     - 1,161 to 1,162
    * - Solver start
      - 1
-     - 589 = *T* + 5
+     - 1,163 = *T* + 3
    * - Solve, start to done
      - *S* = |solve_cycles|
-     - done = 589 + *S*
+     - done = 1,163 + *S*
    * - Phase change and first gate issued
      - 2
      - done + 1, done + 2
-   * - Beamforming, 256 gates of 8 cycles
-     - 2,048
-     - issued done + 2 to done + 2,049
+   * - Beamforming, 256 gates of 16 cycles
+     - 4,096
+     - issued done + 2 to done + 4,097
    * - Last gate through accumulator, holding register, output buffer and output register
-     - 12
-     - last beam sample at done + 2,061
+     - 10
+     - last beam sample at done + 4,107
    * - Status beat
      - 1
-     - done + 2,062
+     - done + 4,108
 
-The status beat's solver field counts from *T* to done, so it reads *C* = *S* + 5 =
+The status beat's solver field counts from *T* to done, so it reads *C* = *S* + 3 =
 |solver_field|, within the 1,100 that the specification allows. The last beam sample comes
-2,645 + *C* = |block_total| cycles after the block's last input beat, within the goal of 3,750.
+5,267 + *C* = |block_total| cycles after the block's last input beat, within the goal of 6,374.
+The testbench's workload run measures both figures at the ports (``FIGURE block_cycles`` and
+``FIGURE solver_cycles``).
 
 Between rounds the lanes do not stop. At the first product of a round the accumulator loads
 instead of adding, and its finished sum moves to a holding register. The holding registers form a
-short chain that writes one term into C0 each cycle, so the four terms of a round reach C0 while
-the next round accumulates.
+short chain that writes one term into C0 each cycle, so the two terms of a round reach C0 while
+the next round accumulates. In beamforming the same chain hands the formatter beams 0 and 1 after
+the first eight cycles of a gate and beams 2 and 3 after the second eight.
 
 Other decimations and lane counts follow one formula, with beam 3 enabled and no back-pressure:
 
@@ -67,31 +70,45 @@ Other decimations and lane counts follow one formula, with beam 3 enabled and no
      - D
      - Covariance reads
      - Block cycles
-   * - 4
+     - Block cycles at *S* = 951
+     - Supported rate per channel
+   * - 2
      - 1
-     - 2,304
-     - 4,373 + *C*
-   * - 4
+     - 4,608
+     - 8,723 + *C*
+     - 9,677
+     - 3.70 MS/s
+   * - 2
      - 2
-     - 1,152
-     - 3,221 + *C*
-   * - 4
-     - 4
-     - 576
-     - 2,645 + *C*
-   * - 4
-     - 8
-     - 288
-     - 2,357 + *C*
+     - 2,304
+     - 6,419 + *C*
+     - 7,373
+     - 4.86 MS/s
    * - 2
      - 4
      - 1,152
      - 5,267 + *C*
+     - 6,221
+     - 5.76 MS/s
+   * - 2
+     - 8
+     - 576
+     - 4,691 + *C*
+     - 5,645
+     - 6.35 MS/s
+   * - 4
+     - 4
+     - 576
+     - 2,645 + *C*
+     - 3,601 (*C* = 956)
+     - 9.95 MS/s
 
-At D = 1 a block takes longer than the 4,480 cycles in which the next one arrives at 8 MS/s, so the
-input slows down as the interface page describes. At LANES = 2 and D = 4 the block takes about
-6,200 cycles, so the supported rate falls to about 5.7 MS/s per channel.
+A block arrives every 256 gates, so the rate per channel at which blocks are processed as fast as
+they arrive is 140 MHz x 256 / block cycles. With two lanes every decimation takes longer than the
+4,480 cycles in which a block arrives at 8 MS/s, and faster input is slowed as the interface page
+describes. The four-lane row is there for comparison, since ``LANES`` = 4 still builds (the
+solver field is then *S* + 5, because four terms drain after the last round).
 
 .. |solve_cycles| replace:: 951
-.. |solver_field| replace:: 956
-.. |block_total| replace:: 3,601
+.. |solver_field| replace:: 954
+.. |block_total| replace:: 6,221

@@ -271,9 +271,11 @@ Aborted, col 6  399
 Aborted, col 7  494
 ==============  ======
 
-The count does not depend on the number of beams in ``beam_mask``. Four beams are within the
-specification's target of 1,000 cycles with 49 to spare, and the covariance drain before ``start``
-adds to this within the 1,100 of the specification.
+The count does not depend on the number of beams in ``beam_mask``. Our own budget for a solve is
+1,000 cycles from ``start`` to ``done``, and four beams take 951, 49 under it. The specification's
+limit is 1,100 cycles from a block's last training snapshot to its weights, which is what the status
+beat's solver field counts. With two lanes the covariance drain before ``start`` adds three cycles,
+so the field reads 954, 146 cycles inside that limit.
 
 Ops occupy 871 of the 951 cycles. The rest are the wait for the first pivot's reciprocal, stalls in
 short rows, whose scales must wait for normalisation, and the pipeline tail after the last op.
