@@ -27,7 +27,7 @@ openroad = PLACED_DB=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) \
 	RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(basename $(notdir $(2)))
 
 .PHONY: all synth floorplan place cts ci-flow early check-floorplan revision-sta image signoff ci ci-signoff clean-run
-.PHONY: route finish gds spef views power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
+.PHONY: route finish gds spef views area-classes power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
 
 all: place
 
@@ -125,6 +125,11 @@ spef:
 	@test -f $(RESULTS)/6_final.odb || { echo "spef: no final database under $(RESULTS)" >&2; exit 1; }
 	SPEF_DIR=$(PARASITICS) $(call openroad,flow/extract_corners.tcl,$(RESULTS)/6_final.odb)
 
+# Standard-cell area by class at each stage of a run, from its synthesis netlist on
+AREA_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).odb)
+area-classes:
+	AREA_STAGES="$(AREA_STAGES)" $(call openroad,flow/area_classes.tcl,$(RESULTS)/1_synth.odb)
+
 # Hand-off views under build/views: LEF, Liberty per corner, netlist, SPEF and SDC
 VIEWS = build/views
 views: spef
@@ -138,15 +143,15 @@ views: spef
 	cp $(PARASITICS)/*.spef $(VIEWS)/
 	cp constraints/dbf_func.sdc constraints/dbf_shift.sdc $(VIEWS)/
 
-# Everything from a clean checkout to GDS, the repair on the routed database, then sign-off and the
-# project's own checks on the repaired run. Every step runs, and the target fails if any failed.
+# Everything from a clean checkout to GDS, one round of repair on the routed database, then
+# sign-off and the project's own checks on the repaired run. Every step runs, and the target fails
+# if any failed. A second round stopped in setup repair on run t3 (GRT-0703), so there is one.
 SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
 SIGNOFF_STEPS = signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
-FINAL_RUN = $(RUN)rr
+FINAL_RUN ?= $(RUN)r
 signoff:
 	$(MAKE) --no-print-directory finish spef RUN=$(RUN)
-	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)r REPAIR_SOURCE=$(RUN)
-	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)r
+	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -191,3 +196,51 @@ ci-signoff:
 
 clean-run:
 	rm -rf $(foreach d,results reports logs objects,$(WORK_HOME)/$(d)/ihp-sg13g2/dbf/$(RUN))
+
+# Revision B
+# The I/O ECO on a routed base run, as a run of its own: make eco BASE=m6rr RUN=e1. It reads the
+# base's final database and the parasitics that make spef extracted from it, and stops when more than
+# ECO_LIMIT_PCT of the base's standard cells are added, removed, resized or moved.
+BASE ?=
+BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dbf/$(BASE)
+ECO_SDC = $(CURDIR)/constraints/dbf_eco_func.sdc
+ECO_LIMIT_PCT ?= 4
+export ECO_LIMIT_PCT
+
+.PHONY: eco eco-equiv eco-count-selftest
+ECO_THREADS = 4
+eco eco-equiv: NUM_CORES = $(ECO_THREADS)
+
+eco:
+	@test -n "$(BASE)" -a "$(BASE)" != "$(RUN)" || { echo "eco: give BASE=<base run> and a RUN of its own" >&2; exit 1; }
+	@test -f $(BASE_RESULTS)/6_final.odb -a -f $(BASE_RESULTS)/spef/slow.spef -a -f $(BASE_RESULTS)/spef/fast.spef || \
+	  { echo "eco: make finish spef RUN=$(BASE) first" >&2; exit 1; }
+	rm -rf $(RESULTS) $(REPORTS)
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_route.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/1_2_yosys.v $(RESULTS)/
+	SPEF_DIR=$(BASE_RESULTS)/spef $(ORFS) DBF_SDC=$(ECO_SDC) sram-libs run \
+	  RUN_SCRIPT=$(CURDIR)/eco/dbf_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) DBF_SDC=$(ECO_SDC) do-6_report do-gds
+
+# Equivalence of the ECO's netlist to the base's, both written from their final databases. ECO_GATE
+# may name another netlist, such as a broken copy that must fail.
+ECO_GOLD ?= $(RESULTS)/eco_base.v
+ECO_GATE ?= $(RESULTS)/eco_final.v
+ECO_EQUIV_LOG ?= $(REPORTS)/eco_equiv.log
+$(RESULTS)/eco_base.v: $(BASE_RESULTS)/6_final.odb
+	NETLIST_DB=$< NETLIST=$@ openroad -no_init -threads $(ECO_THREADS) -exit eco/write_netlist.tcl
+$(RESULTS)/eco_final.v: $(RESULTS)/6_final.odb
+	NETLIST_DB=$< NETLIST=$@ openroad -no_init -threads $(ECO_THREADS) -exit eco/write_netlist.tcl
+
+eco-equiv: $(ECO_GOLD) $(ECO_GATE)
+	@test -n "$(BASE)" || { echo "eco-equiv: give BASE=<base run>" >&2; exit 1; }
+	@mkdir -p $(dir $(ECO_EQUIV_LOG))
+	GOLD=$(ECO_GOLD) GATE=$(ECO_GATE) yosys -q -l $(ECO_EQUIV_LOG) -c eco/equiv.tcl
+	@echo "eco-equiv: $(ECO_GATE) is equivalent to $(ECO_GOLD)"
+
+# The change count on two made-up listings, one of them over the limit
+eco-count-selftest:
+	$(PYTHON_EXE) eco/count_changes.py --self-test

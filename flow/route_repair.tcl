@@ -77,7 +77,7 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
-if {[buffer_memory_crossings 200 [changed_nets $before]]} {
+if {$::env(ROUTE_REPAIR_CROSSINGS) && [buffer_memory_crossings 200 [changed_nets $before]]} {
   detailed_placement
 }
 global_route -end_incremental -allow_congestion
