@@ -56,3 +56,27 @@ ingest already has) would close both revisions from one placement. Upsizing the 
 ECO touches about 20 cells and may recover part of it, but cannot be counted on for 0.29 ns.
 
 Not checked here: clock skew (ideal clocks), routing, hold after the tree.
+
+Two-lane base placement (run t1)
+--------------------------------
+
+We timed the revision again on the first two-lane placement (commit dbcf53b, run ``t1``, refit
+outline). The script now also moves each beam port's buffer beside its moved pin, below C0's
+keep-out, as the ECO does. Without that step the beam output read -1.606 ns, all of it in the
+output buffer left beside the base pin on the east edge driving 1.4 mm of wire to the window.
+
+================== ==============
+Port group         Revision (ns)
+================== ==============
+Element input      +2.112
+Element ready      +2.569
+Beam output        +0.500
+Beam ready         +0.302
+Design WNS, slow   0.000
+================== ==============
+
+At two lanes the element inputs close with 2 ns to spare. The worst element input path now ends
+at ``u_ingest.elem_ready`` through its skid register, so the fanout trees that missed at four
+lanes are gone. The beam output's worst path is ``u_formatter.beam_valid`` (fanout 4, 0.985 ns
+clock to output) through a ``buf_4`` and the port buffer, and it closes with 0.5 ns. Clock skew,
+routing and hold after the tree are not checked here, as before.

@@ -20,3 +20,11 @@ m5r,a901cbf,4,-noabc,route repair of m5 (stopped in round 2),72858,6918,,,-0.541
 m6,fb3f282,4,-noabc,final (GDS),72968,6962,1243835,51.6,-1.467,,0.000,-0.229,0,0,route_m6.rst
 m6r,fb3f282,4,-noabc,route repair of m6 (GDS; whole sign-off run),72968,6962,1251551,51.9,-0.442,-4.5,0.000,0.000,0,0,route_m6.rst
 m6rr,fb3f282,4,-noabc,second route repair (GDS; whole sign-off run),72968,6962,1252515,51.9,-0.237,-0.74,0.000,0.000,0,0,route_m6.rst
+e1,fb3f282,4,-noabc,I/O ECO of m6rr (GDS; timing and frozen sign-off),72968,6962,,,-0.234,-0.75,0.000,0.051,,,eco_trial.rst
+t1,dbcf53b,2,-noabc,detailed placement,53987,6127,908229,50.0,0.000,0.000,0.000,-0.511,,,route_t3.rst
+t2,dbcf53b,2,-noabc,detailed placement (failed: DPL-0033 in the zones beside the bank row),53987,6127,,,,,,,,,route_t3.rst
+t3,dbcf53b,2,-noabc,final (GDS),53987,6127,1000226,52.8,-1.595,-102.5,0.000,-0.109,0,0,route_t3.rst
+t3r,dbcf53b,2,-noabc,route repair of t3 with W-row crossing buffers (GDS; whole sign-off run),53987,6127,1005800,52.9,-1.962,-33.2,0.000,0.048,,0,route_t3.rst
+t3rr,dbcf53b,2,-noabc,second route repair (failed: GRT-0703),53987,6127,,,,,,,,,route_t3.rst
+t5,dbcf53b,2,-noabc,global placement with band regions (failed: FLW-0024),53987,6127,,,,,,,,,route_t3.rst
+t3q,dbcf53b,2,-noabc,route repair of t3 (GDS; whole sign-off run),53987,6127,1005181,52.9,-0.880,-11.94,0.000,0.039,,0,route_t3.rst

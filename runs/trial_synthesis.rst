@@ -58,3 +58,11 @@ Logic area (um2)         785,015      823,998        623,411      661,643
 Placed, the ``-noabc`` netlist needs much less repair and closes 1.2 ns better (see the first
 placement record), so it is the flow's setting. The design count to compare with the estimate is
 therefore 62,977 logic cells at four lanes and 48,362 at two.
+
+Lane count chosen
+-----------------
+
+The lane count is set at the count nearest the estimated size, and two lanes come nearer, so the
+design's default became two (commit dbcf53b). The four-lane rate of 8 MS/s was never a target.
+With the read-half copies of that commit, synthesis at two lanes gives 53,987 logic cells and
+6,127 flip-flops (run ``t3``). The figures above are the trial's, at commit 76efbb7.
