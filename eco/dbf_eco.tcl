@@ -37,7 +37,8 @@ proc clock_cells {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      if {![$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
         lappend cells "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
       }
     }
@@ -327,8 +328,10 @@ foreach inst [lsort -unique $free_cells] {
 }
 utl::info FLW 971 "ECO: repair may change $free_net_count nets and $free_cell_count cells."
 
+# Sizing and pin swaps only. On the two-lane base t3q, rebuffering built its trees from global
+# routes that missed pins of nets the base's own repair had made, and stopped (RSZ-0074).
 repair_design_helper
-repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
+repair_timing_helper -setup -sequence "sizeup,swap"
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

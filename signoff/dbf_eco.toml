@@ -5,8 +5,8 @@ design = "design.json"
 # Revision B: the ECO run whose results are judged, and the base run that it starts from
 # signoff run signoff/dbf_eco.toml -D run=NAME -D base=NAME
 [vars]
-run = "e1"
-base = "m6rr"
+run = "e3"
+base = "t3q"
 func_sdc = "constraints/dbf_eco_func.sdc"
 shift_sdc = "constraints/dbf_eco_shift.sdc"
 
@@ -40,17 +40,19 @@ output_ns = [0.0, 3.93]
 start = "build/flow/results/ihp-sg13g2/dbf/$base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
 layers = ["TopVia1", "TopMetal1"]
-# The port flops and the buffer on each beam port's own net, as make eco lists them for base m6rr
-# in eco_changes.txt. A new base needs this list again.
+# The port flops, the buffer on each beam port's own net, and the cells that
+# repair resized on the port paths with the neighbours that legalization moved for them, as make
+# eco lists them for base t3q in eco_changes.txt. A new base needs this list again.
 except = [
-  "u_formatter.beam_valid*", "u_formatter.out_q*", "output2294", "wire8789", "wire8790",
-  "wire8791", "wire8792", "wire8793", "wire8794", "wire8795", "wire8796", "wire8797", "wire8798",
-  "wire8799", "wire8800", "wire8801", "wire8802", "wire8803", "wire8804", "wire8805", "wire8806",
-  "wire8807", "wire8808", "wire8809", "wire8810", "wire8811", "wire8812", "wire8813", "wire8814",
-  "wire8815", "wire8816", "wire8817", "wire8818", "wire8819", "wire8820", "wire8821", "wire8822",
-  "wire8823", "wire8824", "wire10668"
+  "u_formatter.beam_valid*", "u_formatter.out_q*", "_161454_", "_161463_",
+  "_161483_", "_161507_", "_161551_", "_161555_", "input2029", "output2294", "place15711",
+  "place15712", "place15717", "place15718", "wire17498", "wire17499",
+  "wire17500", "wire17501", "wire17502", "wire17503", "wire17504", "wire17505", "wire17506",
+  "wire17507", "wire17508", "wire17509", "wire17510", "wire17511", "wire17512", "wire7616",
+  "wire7617", "wire7618", "wire7619", "wire7620", "wire7621", "wire7622", "wire7623", "wire7624",
+  "wire7625", "wire7626", "wire7627", "wire7628", "wire7629", "wire7630", "wire7631", "wire7632"
 ]
-reason = "the beam pins move to the north window, so their port buffers move next to them and the beam port flops move toward them, keeping their clock leaves and scan neighbours"
+reason = "the beam pins move to the north window, so their port buffers move next to them and the beam port flops move toward them, keeping their clock leaves and scan neighbours; repair resizes a few cells on the port paths and legalization moves their neighbours"
 
 # Kit SRAMs
 [[macro]]
@@ -90,8 +92,8 @@ reason = "scan_mode bypasses the synchroniser, so rst_n reaches every register d
 # The top level's TopMetal2 straps cross the block's TopMetal1 pins: each supply every 200 um,
 # VDD at y = 50, 250, ... and VSS at y = 150, 350, ..., at every TopMetal1 strap of that supply.
 # The two lists below are generated from the floorplan database by make power-sources (flow/power_sources.tcl).
-# They are base m6rr's. The ECO leaves the grid alone, so another base brings its own lists from
-# make power-sources RUN=BASE.
+# They are base t3q's (the grid of run t3). The ECO leaves the grid alone, so another base brings
+# its own lists from make power-sources RUN=BASE.
 [power]
-sources.VDD = [["TopMetal1", 86.60, 50.0], ["TopMetal1", 86.60, 250.0], ["TopMetal1", 86.60, 450.0], ["TopMetal1", 86.60, 650.0], ["TopMetal1", 86.60, 850.0], ["TopMetal1", 86.60, 1050.0], ["TopMetal1", 86.60, 1250.0], ["TopMetal1", 86.60, 1450.0], ["TopMetal1", 156.20, 50.0], ["TopMetal1", 156.20, 250.0], ["TopMetal1", 156.20, 450.0], ["TopMetal1", 156.20, 650.0], ["TopMetal1", 156.20, 850.0], ["TopMetal1", 156.20, 1050.0], ["TopMetal1", 156.20, 1250.0], ["TopMetal1", 156.20, 1450.0], ["TopMetal1", 225.80, 50.0], ["TopMetal1", 225.80, 250.0], ["TopMetal1", 225.80, 450.0], ["TopMetal1", 225.80, 650.0], ["TopMetal1", 225.80, 850.0], ["TopMetal1", 225.80, 1050.0], ["TopMetal1", 225.80, 1250.0], ["TopMetal1", 225.80, 1450.0], ["TopMetal1", 295.40, 50.0], ["TopMetal1", 295.40, 250.0], ["TopMetal1", 295.40, 450.0], ["TopMetal1", 295.40, 650.0], ["TopMetal1", 295.40, 850.0], ["TopMetal1", 295.40, 1050.0], ["TopMetal1", 295.40, 1250.0], ["TopMetal1", 295.40, 1450.0], ["TopMetal1", 365.00, 50.0], ["TopMetal1", 365.00, 250.0], ["TopMetal1", 365.00, 450.0], ["TopMetal1", 365.00, 650.0], ["TopMetal1", 365.00, 850.0], ["TopMetal1", 365.00, 1050.0], ["TopMetal1", 365.00, 1250.0], ["TopMetal1", 365.00, 1450.0], ["TopMetal1", 434.60, 50.0], ["TopMetal1", 434.60, 250.0], ["TopMetal1", 434.60, 450.0], ["TopMetal1", 434.60, 650.0], ["TopMetal1", 434.60, 850.0], ["TopMetal1", 434.60, 1050.0], ["TopMetal1", 434.60, 1250.0], ["TopMetal1", 434.60, 1450.0], ["TopMetal1", 504.20, 50.0], ["TopMetal1", 504.20, 250.0], ["TopMetal1", 504.20, 450.0], ["TopMetal1", 504.20, 650.0], ["TopMetal1", 504.20, 850.0], ["TopMetal1", 504.20, 1050.0], ["TopMetal1", 504.20, 1250.0], ["TopMetal1", 504.20, 1450.0], ["TopMetal1", 573.80, 50.0], ["TopMetal1", 573.80, 250.0], ["TopMetal1", 573.80, 450.0], ["TopMetal1", 573.80, 650.0], ["TopMetal1", 573.80, 850.0], ["TopMetal1", 573.80, 1050.0], ["TopMetal1", 573.80, 1250.0], ["TopMetal1", 573.80, 1450.0], ["TopMetal1", 643.40, 50.0], ["TopMetal1", 643.40, 250.0], ["TopMetal1", 643.40, 450.0], ["TopMetal1", 643.40, 650.0], ["TopMetal1", 643.40, 850.0], ["TopMetal1", 643.40, 1050.0], ["TopMetal1", 643.40, 1250.0], ["TopMetal1", 643.40, 1450.0], ["TopMetal1", 713.00, 50.0], ["TopMetal1", 713.00, 250.0], ["TopMetal1", 713.00, 450.0], ["TopMetal1", 713.00, 650.0], ["TopMetal1", 713.00, 850.0], ["TopMetal1", 713.00, 1050.0], ["TopMetal1", 713.00, 1250.0], ["TopMetal1", 713.00, 1450.0], ["TopMetal1", 782.60, 50.0], ["TopMetal1", 782.60, 250.0], ["TopMetal1", 782.60, 450.0], ["TopMetal1", 782.60, 650.0], ["TopMetal1", 782.60, 850.0], ["TopMetal1", 782.60, 1050.0], ["TopMetal1", 782.60, 1250.0], ["TopMetal1", 782.60, 1450.0], ["TopMetal1", 852.20, 50.0], ["TopMetal1", 852.20, 250.0], ["TopMetal1", 852.20, 450.0], ["TopMetal1", 852.20, 650.0], ["TopMetal1", 852.20, 850.0], ["TopMetal1", 852.20, 1050.0], ["TopMetal1", 852.20, 1250.0], ["TopMetal1", 852.20, 1450.0], ["TopMetal1", 921.80, 50.0], ["TopMetal1", 921.80, 250.0], ["TopMetal1", 921.80, 450.0], ["TopMetal1", 921.80, 650.0], ["TopMetal1", 921.80, 850.0], ["TopMetal1", 921.80, 1050.0], ["TopMetal1", 921.80, 1250.0], ["TopMetal1", 921.80, 1450.0], ["TopMetal1", 991.40, 50.0], ["TopMetal1", 991.40, 250.0], ["TopMetal1", 991.40, 450.0], ["TopMetal1", 991.40, 650.0], ["TopMetal1", 991.40, 850.0], ["TopMetal1", 991.40, 1050.0], ["TopMetal1", 991.40, 1250.0], ["TopMetal1", 991.40, 1450.0], ["TopMetal1", 1061.00, 50.0], ["TopMetal1", 1061.00, 250.0], ["TopMetal1", 1061.00, 450.0], ["TopMetal1", 1061.00, 650.0], ["TopMetal1", 1061.00, 850.0], ["TopMetal1", 1061.00, 1050.0], ["TopMetal1", 1061.00, 1250.0], ["TopMetal1", 1061.00, 1450.0], ["TopMetal1", 1130.60, 50.0], ["TopMetal1", 1130.60, 250.0], ["TopMetal1", 1130.60, 450.0], ["TopMetal1", 1130.60, 650.0], ["TopMetal1", 1130.60, 850.0], ["TopMetal1", 1130.60, 1050.0], ["TopMetal1", 1130.60, 1250.0], ["TopMetal1", 1130.60, 1450.0], ["TopMetal1", 1200.20, 50.0], ["TopMetal1", 1200.20, 250.0], ["TopMetal1", 1200.20, 450.0], ["TopMetal1", 1200.20, 650.0], ["TopMetal1", 1200.20, 850.0], ["TopMetal1", 1200.20, 1050.0], ["TopMetal1", 1200.20, 1250.0], ["TopMetal1", 1200.20, 1450.0], ["TopMetal1", 1269.80, 50.0], ["TopMetal1", 1269.80, 250.0], ["TopMetal1", 1269.80, 450.0], ["TopMetal1", 1269.80, 650.0], ["TopMetal1", 1269.80, 850.0], ["TopMetal1", 1269.80, 1050.0], ["TopMetal1", 1269.80, 1250.0], ["TopMetal1", 1269.80, 1450.0], ["TopMetal1", 1339.40, 50.0], ["TopMetal1", 1339.40, 250.0], ["TopMetal1", 1339.40, 450.0], ["TopMetal1", 1339.40, 650.0], ["TopMetal1", 1339.40, 850.0], ["TopMetal1", 1339.40, 1050.0], ["TopMetal1", 1339.40, 1250.0], ["TopMetal1", 1339.40, 1450.0], ["TopMetal1", 1409.00, 50.0], ["TopMetal1", 1409.00, 250.0], ["TopMetal1", 1409.00, 450.0], ["TopMetal1", 1409.00, 650.0], ["TopMetal1", 1409.00, 850.0], ["TopMetal1", 1409.00, 1050.0], ["TopMetal1", 1409.00, 1250.0], ["TopMetal1", 1409.00, 1450.0], ["TopMetal1", 1478.60, 50.0], ["TopMetal1", 1478.60, 250.0], ["TopMetal1", 1478.60, 450.0], ["TopMetal1", 1478.60, 650.0], ["TopMetal1", 1478.60, 850.0], ["TopMetal1", 1478.60, 1050.0], ["TopMetal1", 1478.60, 1250.0], ["TopMetal1", 1478.60, 1450.0], ["TopMetal1", 1548.20, 50.0], ["TopMetal1", 1548.20, 250.0], ["TopMetal1", 1548.20, 450.0], ["TopMetal1", 1548.20, 650.0], ["TopMetal1", 1548.20, 850.0], ["TopMetal1", 1548.20, 1050.0], ["TopMetal1", 1548.20, 1250.0], ["TopMetal1", 1548.20, 1450.0], ["TopMetal1", 1617.80, 50.0], ["TopMetal1", 1617.80, 250.0], ["TopMetal1", 1617.80, 450.0], ["TopMetal1", 1617.80, 650.0], ["TopMetal1", 1617.80, 850.0], ["TopMetal1", 1617.80, 1050.0], ["TopMetal1", 1617.80, 1250.0], ["TopMetal1", 1617.80, 1450.0], ["TopMetal1", 1687.40, 50.0], ["TopMetal1", 1687.40, 250.0], ["TopMetal1", 1687.40, 450.0], ["TopMetal1", 1687.40, 650.0], ["TopMetal1", 1687.40, 850.0], ["TopMetal1", 1687.40, 1050.0], ["TopMetal1", 1687.40, 1250.0], ["TopMetal1", 1687.40, 1450.0], ["TopMetal1", 1757.00, 50.0], ["TopMetal1", 1757.00, 250.0], ["TopMetal1", 1757.00, 450.0], ["TopMetal1", 1757.00, 650.0], ["TopMetal1", 1757.00, 850.0], ["TopMetal1", 1757.00, 1050.0], ["TopMetal1", 1757.00, 1250.0], ["TopMetal1", 1757.00, 1450.0], ["TopMetal1", 1826.60, 50.0], ["TopMetal1", 1826.60, 250.0], ["TopMetal1", 1826.60, 450.0], ["TopMetal1", 1826.60, 650.0], ["TopMetal1", 1826.60, 850.0], ["TopMetal1", 1826.60, 1050.0], ["TopMetal1", 1826.60, 1250.0], ["TopMetal1", 1826.60, 1450.0], ["TopMetal1", 1896.20, 50.0], ["TopMetal1", 1896.20, 250.0], ["TopMetal1", 1896.20, 450.0], ["TopMetal1", 1896.20, 650.0], ["TopMetal1", 1896.20, 850.0], ["TopMetal1", 1896.20, 1050.0], ["TopMetal1", 1896.20, 1250.0], ["TopMetal1", 1896.20, 1450.0], ["TopMetal1", 1965.80, 50.0], ["TopMetal1", 1965.80, 250.0], ["TopMetal1", 1965.80, 450.0], ["TopMetal1", 1965.80, 650.0], ["TopMetal1", 1965.80, 850.0], ["TopMetal1", 1965.80, 1050.0], ["TopMetal1", 1965.80, 1250.0], ["TopMetal1", 1965.80, 1450.0], ["TopMetal1", 2035.40, 50.0], ["TopMetal1", 2035.40, 250.0], ["TopMetal1", 2035.40, 450.0], ["TopMetal1", 2035.40, 650.0], ["TopMetal1", 2035.40, 850.0], ["TopMetal1", 2035.40, 1050.0], ["TopMetal1", 2035.40, 1250.0], ["TopMetal1", 2035.40, 1450.0], ["TopMetal1", 2105.00, 50.0], ["TopMetal1", 2105.00, 250.0], ["TopMetal1", 2105.00, 450.0], ["TopMetal1", 2105.00, 650.0], ["TopMetal1", 2105.00, 850.0], ["TopMetal1", 2105.00, 1050.0], ["TopMetal1", 2105.00, 1250.0], ["TopMetal1", 2105.00, 1450.0], ["TopMetal1", 2174.60, 50.0], ["TopMetal1", 2174.60, 250.0], ["TopMetal1", 2174.60, 450.0], ["TopMetal1", 2174.60, 650.0], ["TopMetal1", 2174.60, 850.0], ["TopMetal1", 2174.60, 1050.0], ["TopMetal1", 2174.60, 1250.0], ["TopMetal1", 2174.60, 1450.0], ["TopMetal1", 2244.20, 50.0], ["TopMetal1", 2244.20, 250.0], ["TopMetal1", 2244.20, 450.0], ["TopMetal1", 2244.20, 650.0], ["TopMetal1", 2244.20, 850.0], ["TopMetal1", 2244.20, 1050.0], ["TopMetal1", 2244.20, 1250.0], ["TopMetal1", 2244.20, 1450.0], ["TopMetal1", 2313.80, 50.0], ["TopMetal1", 2313.80, 250.0], ["TopMetal1", 2313.80, 450.0], ["TopMetal1", 2313.80, 650.0], ["TopMetal1", 2313.80, 850.0], ["TopMetal1", 2313.80, 1050.0], ["TopMetal1", 2313.80, 1250.0], ["TopMetal1", 2313.80, 1450.0], ["TopMetal1", 2383.40, 50.0], ["TopMetal1", 2383.40, 250.0], ["TopMetal1", 2383.40, 450.0], ["TopMetal1", 2383.40, 650.0], ["TopMetal1", 2383.40, 850.0], ["TopMetal1", 2383.40, 1050.0], ["TopMetal1", 2383.40, 1250.0], ["TopMetal1", 2383.40, 1450.0], ["TopMetal1", 2453.00, 50.0], ["TopMetal1", 2453.00, 250.0], ["TopMetal1", 2453.00, 450.0], ["TopMetal1", 2453.00, 650.0], ["TopMetal1", 2453.00, 850.0], ["TopMetal1", 2453.00, 1050.0], ["TopMetal1", 2453.00, 1250.0], ["TopMetal1", 2453.00, 1450.0]]
-sources.VSS = [["TopMetal1", 121.40, 150.0], ["TopMetal1", 121.40, 350.0], ["TopMetal1", 121.40, 550.0], ["TopMetal1", 121.40, 750.0], ["TopMetal1", 121.40, 950.0], ["TopMetal1", 121.40, 1150.0], ["TopMetal1", 121.40, 1350.0], ["TopMetal1", 121.40, 1550.0], ["TopMetal1", 191.00, 150.0], ["TopMetal1", 191.00, 350.0], ["TopMetal1", 191.00, 550.0], ["TopMetal1", 191.00, 750.0], ["TopMetal1", 191.00, 950.0], ["TopMetal1", 191.00, 1150.0], ["TopMetal1", 191.00, 1350.0], ["TopMetal1", 191.00, 1550.0], ["TopMetal1", 260.60, 150.0], ["TopMetal1", 260.60, 350.0], ["TopMetal1", 260.60, 550.0], ["TopMetal1", 260.60, 750.0], ["TopMetal1", 260.60, 950.0], ["TopMetal1", 260.60, 1150.0], ["TopMetal1", 260.60, 1350.0], ["TopMetal1", 260.60, 1550.0], ["TopMetal1", 330.20, 150.0], ["TopMetal1", 330.20, 350.0], ["TopMetal1", 330.20, 550.0], ["TopMetal1", 330.20, 750.0], ["TopMetal1", 330.20, 950.0], ["TopMetal1", 330.20, 1150.0], ["TopMetal1", 330.20, 1350.0], ["TopMetal1", 330.20, 1550.0], ["TopMetal1", 399.80, 150.0], ["TopMetal1", 399.80, 350.0], ["TopMetal1", 399.80, 550.0], ["TopMetal1", 399.80, 750.0], ["TopMetal1", 399.80, 950.0], ["TopMetal1", 399.80, 1150.0], ["TopMetal1", 399.80, 1350.0], ["TopMetal1", 399.80, 1550.0], ["TopMetal1", 469.40, 150.0], ["TopMetal1", 469.40, 350.0], ["TopMetal1", 469.40, 550.0], ["TopMetal1", 469.40, 750.0], ["TopMetal1", 469.40, 950.0], ["TopMetal1", 469.40, 1150.0], ["TopMetal1", 469.40, 1350.0], ["TopMetal1", 469.40, 1550.0], ["TopMetal1", 539.00, 150.0], ["TopMetal1", 539.00, 350.0], ["TopMetal1", 539.00, 550.0], ["TopMetal1", 539.00, 750.0], ["TopMetal1", 539.00, 950.0], ["TopMetal1", 539.00, 1150.0], ["TopMetal1", 539.00, 1350.0], ["TopMetal1", 539.00, 1550.0], ["TopMetal1", 608.60, 150.0], ["TopMetal1", 608.60, 350.0], ["TopMetal1", 608.60, 550.0], ["TopMetal1", 608.60, 750.0], ["TopMetal1", 608.60, 950.0], ["TopMetal1", 608.60, 1150.0], ["TopMetal1", 608.60, 1350.0], ["TopMetal1", 608.60, 1550.0], ["TopMetal1", 678.20, 150.0], ["TopMetal1", 678.20, 350.0], ["TopMetal1", 678.20, 550.0], ["TopMetal1", 678.20, 750.0], ["TopMetal1", 678.20, 950.0], ["TopMetal1", 678.20, 1150.0], ["TopMetal1", 678.20, 1350.0], ["TopMetal1", 678.20, 1550.0], ["TopMetal1", 747.80, 150.0], ["TopMetal1", 747.80, 350.0], ["TopMetal1", 747.80, 550.0], ["TopMetal1", 747.80, 750.0], ["TopMetal1", 747.80, 950.0], ["TopMetal1", 747.80, 1150.0], ["TopMetal1", 747.80, 1350.0], ["TopMetal1", 747.80, 1550.0], ["TopMetal1", 817.40, 150.0], ["TopMetal1", 817.40, 350.0], ["TopMetal1", 817.40, 550.0], ["TopMetal1", 817.40, 750.0], ["TopMetal1", 817.40, 950.0], ["TopMetal1", 817.40, 1150.0], ["TopMetal1", 817.40, 1350.0], ["TopMetal1", 817.40, 1550.0], ["TopMetal1", 887.00, 150.0], ["TopMetal1", 887.00, 350.0], ["TopMetal1", 887.00, 550.0], ["TopMetal1", 887.00, 750.0], ["TopMetal1", 887.00, 950.0], ["TopMetal1", 887.00, 1150.0], ["TopMetal1", 887.00, 1350.0], ["TopMetal1", 887.00, 1550.0], ["TopMetal1", 956.60, 150.0], ["TopMetal1", 956.60, 350.0], ["TopMetal1", 956.60, 550.0], ["TopMetal1", 956.60, 750.0], ["TopMetal1", 956.60, 950.0], ["TopMetal1", 956.60, 1150.0], ["TopMetal1", 956.60, 1350.0], ["TopMetal1", 956.60, 1550.0], ["TopMetal1", 1026.20, 150.0], ["TopMetal1", 1026.20, 350.0], ["TopMetal1", 1026.20, 550.0], ["TopMetal1", 1026.20, 750.0], ["TopMetal1", 1026.20, 950.0], ["TopMetal1", 1026.20, 1150.0], ["TopMetal1", 1026.20, 1350.0], ["TopMetal1", 1026.20, 1550.0], ["TopMetal1", 1095.80, 150.0], ["TopMetal1", 1095.80, 350.0], ["TopMetal1", 1095.80, 550.0], ["TopMetal1", 1095.80, 750.0], ["TopMetal1", 1095.80, 950.0], ["TopMetal1", 1095.80, 1150.0], ["TopMetal1", 1095.80, 1350.0], ["TopMetal1", 1095.80, 1550.0], ["TopMetal1", 1165.40, 150.0], ["TopMetal1", 1165.40, 350.0], ["TopMetal1", 1165.40, 550.0], ["TopMetal1", 1165.40, 750.0], ["TopMetal1", 1165.40, 950.0], ["TopMetal1", 1165.40, 1150.0], ["TopMetal1", 1165.40, 1350.0], ["TopMetal1", 1165.40, 1550.0], ["TopMetal1", 1235.00, 150.0], ["TopMetal1", 1235.00, 350.0], ["TopMetal1", 1235.00, 550.0], ["TopMetal1", 1235.00, 750.0], ["TopMetal1", 1235.00, 950.0], ["TopMetal1", 1235.00, 1150.0], ["TopMetal1", 1235.00, 1350.0], ["TopMetal1", 1235.00, 1550.0], ["TopMetal1", 1304.60, 150.0], ["TopMetal1", 1304.60, 350.0], ["TopMetal1", 1304.60, 550.0], ["TopMetal1", 1304.60, 750.0], ["TopMetal1", 1304.60, 950.0], ["TopMetal1", 1304.60, 1150.0], ["TopMetal1", 1304.60, 1350.0], ["TopMetal1", 1304.60, 1550.0], ["TopMetal1", 1374.20, 150.0], ["TopMetal1", 1374.20, 350.0], ["TopMetal1", 1374.20, 550.0], ["TopMetal1", 1374.20, 750.0], ["TopMetal1", 1374.20, 950.0], ["TopMetal1", 1374.20, 1150.0], ["TopMetal1", 1374.20, 1350.0], ["TopMetal1", 1374.20, 1550.0], ["TopMetal1", 1443.80, 150.0], ["TopMetal1", 1443.80, 350.0], ["TopMetal1", 1443.80, 550.0], ["TopMetal1", 1443.80, 750.0], ["TopMetal1", 1443.80, 950.0], ["TopMetal1", 1443.80, 1150.0], ["TopMetal1", 1443.80, 1350.0], ["TopMetal1", 1443.80, 1550.0], ["TopMetal1", 1513.40, 150.0], ["TopMetal1", 1513.40, 350.0], ["TopMetal1", 1513.40, 550.0], ["TopMetal1", 1513.40, 750.0], ["TopMetal1", 1513.40, 950.0], ["TopMetal1", 1513.40, 1150.0], ["TopMetal1", 1513.40, 1350.0], ["TopMetal1", 1513.40, 1550.0], ["TopMetal1", 1583.00, 150.0], ["TopMetal1", 1583.00, 350.0], ["TopMetal1", 1583.00, 550.0], ["TopMetal1", 1583.00, 750.0], ["TopMetal1", 1583.00, 950.0], ["TopMetal1", 1583.00, 1150.0], ["TopMetal1", 1583.00, 1350.0], ["TopMetal1", 1583.00, 1550.0], ["TopMetal1", 1652.60, 150.0], ["TopMetal1", 1652.60, 350.0], ["TopMetal1", 1652.60, 550.0], ["TopMetal1", 1652.60, 750.0], ["TopMetal1", 1652.60, 950.0], ["TopMetal1", 1652.60, 1150.0], ["TopMetal1", 1652.60, 1350.0], ["TopMetal1", 1652.60, 1550.0], ["TopMetal1", 1722.20, 150.0], ["TopMetal1", 1722.20, 350.0], ["TopMetal1", 1722.20, 550.0], ["TopMetal1", 1722.20, 750.0], ["TopMetal1", 1722.20, 950.0], ["TopMetal1", 1722.20, 1150.0], ["TopMetal1", 1722.20, 1350.0], ["TopMetal1", 1722.20, 1550.0], ["TopMetal1", 1791.80, 150.0], ["TopMetal1", 1791.80, 350.0], ["TopMetal1", 1791.80, 550.0], ["TopMetal1", 1791.80, 750.0], ["TopMetal1", 1791.80, 950.0], ["TopMetal1", 1791.80, 1150.0], ["TopMetal1", 1791.80, 1350.0], ["TopMetal1", 1791.80, 1550.0], ["TopMetal1", 1861.40, 150.0], ["TopMetal1", 1861.40, 350.0], ["TopMetal1", 1861.40, 550.0], ["TopMetal1", 1861.40, 750.0], ["TopMetal1", 1861.40, 950.0], ["TopMetal1", 1861.40, 1150.0], ["TopMetal1", 1861.40, 1350.0], ["TopMetal1", 1861.40, 1550.0], ["TopMetal1", 1931.00, 150.0], ["TopMetal1", 1931.00, 350.0], ["TopMetal1", 1931.00, 550.0], ["TopMetal1", 1931.00, 750.0], ["TopMetal1", 1931.00, 950.0], ["TopMetal1", 1931.00, 1150.0], ["TopMetal1", 1931.00, 1350.0], ["TopMetal1", 1931.00, 1550.0], ["TopMetal1", 2000.60, 150.0], ["TopMetal1", 2000.60, 350.0], ["TopMetal1", 2000.60, 550.0], ["TopMetal1", 2000.60, 750.0], ["TopMetal1", 2000.60, 950.0], ["TopMetal1", 2000.60, 1150.0], ["TopMetal1", 2000.60, 1350.0], ["TopMetal1", 2000.60, 1550.0], ["TopMetal1", 2070.20, 150.0], ["TopMetal1", 2070.20, 350.0], ["TopMetal1", 2070.20, 550.0], ["TopMetal1", 2070.20, 750.0], ["TopMetal1", 2070.20, 950.0], ["TopMetal1", 2070.20, 1150.0], ["TopMetal1", 2070.20, 1350.0], ["TopMetal1", 2070.20, 1550.0], ["TopMetal1", 2139.80, 150.0], ["TopMetal1", 2139.80, 350.0], ["TopMetal1", 2139.80, 550.0], ["TopMetal1", 2139.80, 750.0], ["TopMetal1", 2139.80, 950.0], ["TopMetal1", 2139.80, 1150.0], ["TopMetal1", 2139.80, 1350.0], ["TopMetal1", 2139.80, 1550.0], ["TopMetal1", 2209.40, 150.0], ["TopMetal1", 2209.40, 350.0], ["TopMetal1", 2209.40, 550.0], ["TopMetal1", 2209.40, 750.0], ["TopMetal1", 2209.40, 950.0], ["TopMetal1", 2209.40, 1150.0], ["TopMetal1", 2209.40, 1350.0], ["TopMetal1", 2209.40, 1550.0], ["TopMetal1", 2279.00, 150.0], ["TopMetal1", 2279.00, 350.0], ["TopMetal1", 2279.00, 550.0], ["TopMetal1", 2279.00, 750.0], ["TopMetal1", 2279.00, 950.0], ["TopMetal1", 2279.00, 1150.0], ["TopMetal1", 2279.00, 1350.0], ["TopMetal1", 2279.00, 1550.0], ["TopMetal1", 2348.60, 150.0], ["TopMetal1", 2348.60, 350.0], ["TopMetal1", 2348.60, 550.0], ["TopMetal1", 2348.60, 750.0], ["TopMetal1", 2348.60, 950.0], ["TopMetal1", 2348.60, 1150.0], ["TopMetal1", 2348.60, 1350.0], ["TopMetal1", 2348.60, 1550.0], ["TopMetal1", 2418.20, 150.0], ["TopMetal1", 2418.20, 350.0], ["TopMetal1", 2418.20, 550.0], ["TopMetal1", 2418.20, 750.0], ["TopMetal1", 2418.20, 950.0], ["TopMetal1", 2418.20, 1150.0], ["TopMetal1", 2418.20, 1350.0], ["TopMetal1", 2418.20, 1550.0], ["TopMetal1", 2487.80, 150.0], ["TopMetal1", 2487.80, 350.0], ["TopMetal1", 2487.80, 550.0], ["TopMetal1", 2487.80, 750.0], ["TopMetal1", 2487.80, 950.0], ["TopMetal1", 2487.80, 1150.0], ["TopMetal1", 2487.80, 1350.0], ["TopMetal1", 2487.80, 1550.0]]
+sources.VDD = [["TopMetal1", 64.52, 50.0], ["TopMetal1", 64.52, 250.0], ["TopMetal1", 64.52, 450.0], ["TopMetal1", 64.52, 650.0], ["TopMetal1", 64.52, 850.0], ["TopMetal1", 64.52, 1050.0], ["TopMetal1", 64.52, 1250.0], ["TopMetal1", 64.52, 1450.0], ["TopMetal1", 134.12, 50.0], ["TopMetal1", 134.12, 250.0], ["TopMetal1", 134.12, 450.0], ["TopMetal1", 134.12, 650.0], ["TopMetal1", 134.12, 850.0], ["TopMetal1", 134.12, 1050.0], ["TopMetal1", 134.12, 1250.0], ["TopMetal1", 134.12, 1450.0], ["TopMetal1", 203.72, 50.0], ["TopMetal1", 203.72, 250.0], ["TopMetal1", 203.72, 450.0], ["TopMetal1", 203.72, 650.0], ["TopMetal1", 203.72, 850.0], ["TopMetal1", 203.72, 1050.0], ["TopMetal1", 203.72, 1250.0], ["TopMetal1", 203.72, 1450.0], ["TopMetal1", 273.32, 50.0], ["TopMetal1", 273.32, 250.0], ["TopMetal1", 273.32, 450.0], ["TopMetal1", 273.32, 650.0], ["TopMetal1", 273.32, 850.0], ["TopMetal1", 273.32, 1050.0], ["TopMetal1", 273.32, 1250.0], ["TopMetal1", 273.32, 1450.0], ["TopMetal1", 342.92, 50.0], ["TopMetal1", 342.92, 250.0], ["TopMetal1", 342.92, 450.0], ["TopMetal1", 342.92, 650.0], ["TopMetal1", 342.92, 850.0], ["TopMetal1", 342.92, 1050.0], ["TopMetal1", 342.92, 1250.0], ["TopMetal1", 342.92, 1450.0], ["TopMetal1", 412.52, 50.0], ["TopMetal1", 412.52, 250.0], ["TopMetal1", 412.52, 450.0], ["TopMetal1", 412.52, 650.0], ["TopMetal1", 412.52, 850.0], ["TopMetal1", 412.52, 1050.0], ["TopMetal1", 412.52, 1250.0], ["TopMetal1", 412.52, 1450.0], ["TopMetal1", 482.12, 50.0], ["TopMetal1", 482.12, 250.0], ["TopMetal1", 482.12, 450.0], ["TopMetal1", 482.12, 650.0], ["TopMetal1", 482.12, 850.0], ["TopMetal1", 482.12, 1050.0], ["TopMetal1", 482.12, 1250.0], ["TopMetal1", 482.12, 1450.0], ["TopMetal1", 551.72, 50.0], ["TopMetal1", 551.72, 250.0], ["TopMetal1", 551.72, 450.0], ["TopMetal1", 551.72, 650.0], ["TopMetal1", 551.72, 850.0], ["TopMetal1", 551.72, 1050.0], ["TopMetal1", 551.72, 1250.0], ["TopMetal1", 551.72, 1450.0], ["TopMetal1", 621.32, 50.0], ["TopMetal1", 621.32, 250.0], ["TopMetal1", 621.32, 450.0], ["TopMetal1", 621.32, 650.0], ["TopMetal1", 621.32, 850.0], ["TopMetal1", 621.32, 1050.0], ["TopMetal1", 621.32, 1250.0], ["TopMetal1", 621.32, 1450.0], ["TopMetal1", 690.92, 50.0], ["TopMetal1", 690.92, 250.0], ["TopMetal1", 690.92, 450.0], ["TopMetal1", 690.92, 650.0], ["TopMetal1", 690.92, 850.0], ["TopMetal1", 690.92, 1050.0], ["TopMetal1", 690.92, 1250.0], ["TopMetal1", 690.92, 1450.0], ["TopMetal1", 760.52, 50.0], ["TopMetal1", 760.52, 250.0], ["TopMetal1", 760.52, 450.0], ["TopMetal1", 760.52, 650.0], ["TopMetal1", 760.52, 850.0], ["TopMetal1", 760.52, 1050.0], ["TopMetal1", 760.52, 1250.0], ["TopMetal1", 760.52, 1450.0], ["TopMetal1", 830.12, 50.0], ["TopMetal1", 830.12, 250.0], ["TopMetal1", 830.12, 450.0], ["TopMetal1", 830.12, 650.0], ["TopMetal1", 830.12, 850.0], ["TopMetal1", 830.12, 1050.0], ["TopMetal1", 830.12, 1250.0], ["TopMetal1", 830.12, 1450.0], ["TopMetal1", 899.72, 50.0], ["TopMetal1", 899.72, 250.0], ["TopMetal1", 899.72, 450.0], ["TopMetal1", 899.72, 650.0], ["TopMetal1", 899.72, 850.0], ["TopMetal1", 899.72, 1050.0], ["TopMetal1", 899.72, 1250.0], ["TopMetal1", 899.72, 1450.0], ["TopMetal1", 969.32, 50.0], ["TopMetal1", 969.32, 250.0], ["TopMetal1", 969.32, 450.0], ["TopMetal1", 969.32, 650.0], ["TopMetal1", 969.32, 850.0], ["TopMetal1", 969.32, 1050.0], ["TopMetal1", 969.32, 1250.0], ["TopMetal1", 969.32, 1450.0], ["TopMetal1", 1038.92, 50.0], ["TopMetal1", 1038.92, 250.0], ["TopMetal1", 1038.92, 450.0], ["TopMetal1", 1038.92, 650.0], ["TopMetal1", 1038.92, 850.0], ["TopMetal1", 1038.92, 1050.0], ["TopMetal1", 1038.92, 1250.0], ["TopMetal1", 1038.92, 1450.0], ["TopMetal1", 1108.52, 50.0], ["TopMetal1", 1108.52, 250.0], ["TopMetal1", 1108.52, 450.0], ["TopMetal1", 1108.52, 650.0], ["TopMetal1", 1108.52, 850.0], ["TopMetal1", 1108.52, 1050.0], ["TopMetal1", 1108.52, 1250.0], ["TopMetal1", 1108.52, 1450.0], ["TopMetal1", 1178.12, 50.0], ["TopMetal1", 1178.12, 250.0], ["TopMetal1", 1178.12, 450.0], ["TopMetal1", 1178.12, 650.0], ["TopMetal1", 1178.12, 850.0], ["TopMetal1", 1178.12, 1050.0], ["TopMetal1", 1178.12, 1250.0], ["TopMetal1", 1178.12, 1450.0], ["TopMetal1", 1247.72, 50.0], ["TopMetal1", 1247.72, 250.0], ["TopMetal1", 1247.72, 450.0], ["TopMetal1", 1247.72, 650.0], ["TopMetal1", 1247.72, 850.0], ["TopMetal1", 1247.72, 1050.0], ["TopMetal1", 1247.72, 1250.0], ["TopMetal1", 1247.72, 1450.0], ["TopMetal1", 1317.32, 50.0], ["TopMetal1", 1317.32, 250.0], ["TopMetal1", 1317.32, 450.0], ["TopMetal1", 1317.32, 650.0], ["TopMetal1", 1317.32, 850.0], ["TopMetal1", 1317.32, 1050.0], ["TopMetal1", 1317.32, 1250.0], ["TopMetal1", 1317.32, 1450.0], ["TopMetal1", 1386.92, 50.0], ["TopMetal1", 1386.92, 250.0], ["TopMetal1", 1386.92, 450.0], ["TopMetal1", 1386.92, 650.0], ["TopMetal1", 1386.92, 850.0], ["TopMetal1", 1386.92, 1050.0], ["TopMetal1", 1386.92, 1250.0], ["TopMetal1", 1386.92, 1450.0], ["TopMetal1", 1456.52, 50.0], ["TopMetal1", 1456.52, 250.0], ["TopMetal1", 1456.52, 450.0], ["TopMetal1", 1456.52, 650.0], ["TopMetal1", 1456.52, 850.0], ["TopMetal1", 1456.52, 1050.0], ["TopMetal1", 1456.52, 1250.0], ["TopMetal1", 1456.52, 1450.0], ["TopMetal1", 1526.12, 50.0], ["TopMetal1", 1526.12, 250.0], ["TopMetal1", 1526.12, 450.0], ["TopMetal1", 1526.12, 650.0], ["TopMetal1", 1526.12, 850.0], ["TopMetal1", 1526.12, 1050.0], ["TopMetal1", 1526.12, 1250.0], ["TopMetal1", 1526.12, 1450.0], ["TopMetal1", 1595.72, 50.0], ["TopMetal1", 1595.72, 250.0], ["TopMetal1", 1595.72, 450.0], ["TopMetal1", 1595.72, 650.0], ["TopMetal1", 1595.72, 850.0], ["TopMetal1", 1595.72, 1050.0], ["TopMetal1", 1595.72, 1250.0], ["TopMetal1", 1595.72, 1450.0], ["TopMetal1", 1665.32, 50.0], ["TopMetal1", 1665.32, 250.0], ["TopMetal1", 1665.32, 450.0], ["TopMetal1", 1665.32, 650.0], ["TopMetal1", 1665.32, 850.0], ["TopMetal1", 1665.32, 1050.0], ["TopMetal1", 1665.32, 1250.0], ["TopMetal1", 1665.32, 1450.0], ["TopMetal1", 1734.92, 50.0], ["TopMetal1", 1734.92, 250.0], ["TopMetal1", 1734.92, 450.0], ["TopMetal1", 1734.92, 650.0], ["TopMetal1", 1734.92, 850.0], ["TopMetal1", 1734.92, 1050.0], ["TopMetal1", 1734.92, 1250.0], ["TopMetal1", 1734.92, 1450.0], ["TopMetal1", 1804.52, 50.0], ["TopMetal1", 1804.52, 250.0], ["TopMetal1", 1804.52, 450.0], ["TopMetal1", 1804.52, 650.0], ["TopMetal1", 1804.52, 850.0], ["TopMetal1", 1804.52, 1050.0], ["TopMetal1", 1804.52, 1250.0], ["TopMetal1", 1804.52, 1450.0], ["TopMetal1", 1874.12, 50.0], ["TopMetal1", 1874.12, 250.0], ["TopMetal1", 1874.12, 450.0], ["TopMetal1", 1874.12, 650.0], ["TopMetal1", 1874.12, 850.0], ["TopMetal1", 1874.12, 1050.0], ["TopMetal1", 1874.12, 1250.0], ["TopMetal1", 1874.12, 1450.0], ["TopMetal1", 1943.72, 50.0], ["TopMetal1", 1943.72, 250.0], ["TopMetal1", 1943.72, 450.0], ["TopMetal1", 1943.72, 650.0], ["TopMetal1", 1943.72, 850.0], ["TopMetal1", 1943.72, 1050.0], ["TopMetal1", 1943.72, 1250.0], ["TopMetal1", 1943.72, 1450.0], ["TopMetal1", 2013.32, 50.0], ["TopMetal1", 2013.32, 250.0], ["TopMetal1", 2013.32, 450.0], ["TopMetal1", 2013.32, 650.0], ["TopMetal1", 2013.32, 850.0], ["TopMetal1", 2013.32, 1050.0], ["TopMetal1", 2013.32, 1250.0], ["TopMetal1", 2013.32, 1450.0], ["TopMetal1", 2082.92, 50.0], ["TopMetal1", 2082.92, 250.0], ["TopMetal1", 2082.92, 450.0], ["TopMetal1", 2082.92, 650.0], ["TopMetal1", 2082.92, 850.0], ["TopMetal1", 2082.92, 1050.0], ["TopMetal1", 2082.92, 1250.0], ["TopMetal1", 2082.92, 1450.0], ["TopMetal1", 2152.52, 50.0], ["TopMetal1", 2152.52, 250.0], ["TopMetal1", 2152.52, 450.0], ["TopMetal1", 2152.52, 650.0], ["TopMetal1", 2152.52, 850.0], ["TopMetal1", 2152.52, 1050.0], ["TopMetal1", 2152.52, 1250.0], ["TopMetal1", 2152.52, 1450.0], ["TopMetal1", 2222.12, 50.0], ["TopMetal1", 2222.12, 250.0], ["TopMetal1", 2222.12, 450.0], ["TopMetal1", 2222.12, 650.0], ["TopMetal1", 2222.12, 850.0], ["TopMetal1", 2222.12, 1050.0], ["TopMetal1", 2222.12, 1250.0], ["TopMetal1", 2222.12, 1450.0], ["TopMetal1", 2291.72, 50.0], ["TopMetal1", 2291.72, 250.0], ["TopMetal1", 2291.72, 450.0], ["TopMetal1", 2291.72, 650.0], ["TopMetal1", 2291.72, 850.0], ["TopMetal1", 2291.72, 1050.0], ["TopMetal1", 2291.72, 1250.0], ["TopMetal1", 2291.72, 1450.0]]
+sources.VSS = [["TopMetal1", 99.32, 150.0], ["TopMetal1", 99.32, 350.0], ["TopMetal1", 99.32, 550.0], ["TopMetal1", 99.32, 750.0], ["TopMetal1", 99.32, 950.0], ["TopMetal1", 99.32, 1150.0], ["TopMetal1", 99.32, 1350.0], ["TopMetal1", 168.92, 150.0], ["TopMetal1", 168.92, 350.0], ["TopMetal1", 168.92, 550.0], ["TopMetal1", 168.92, 750.0], ["TopMetal1", 168.92, 950.0], ["TopMetal1", 168.92, 1150.0], ["TopMetal1", 168.92, 1350.0], ["TopMetal1", 238.52, 150.0], ["TopMetal1", 238.52, 350.0], ["TopMetal1", 238.52, 550.0], ["TopMetal1", 238.52, 750.0], ["TopMetal1", 238.52, 950.0], ["TopMetal1", 238.52, 1150.0], ["TopMetal1", 238.52, 1350.0], ["TopMetal1", 308.12, 150.0], ["TopMetal1", 308.12, 350.0], ["TopMetal1", 308.12, 550.0], ["TopMetal1", 308.12, 750.0], ["TopMetal1", 308.12, 950.0], ["TopMetal1", 308.12, 1150.0], ["TopMetal1", 308.12, 1350.0], ["TopMetal1", 377.72, 150.0], ["TopMetal1", 377.72, 350.0], ["TopMetal1", 377.72, 550.0], ["TopMetal1", 377.72, 750.0], ["TopMetal1", 377.72, 950.0], ["TopMetal1", 377.72, 1150.0], ["TopMetal1", 377.72, 1350.0], ["TopMetal1", 447.32, 150.0], ["TopMetal1", 447.32, 350.0], ["TopMetal1", 447.32, 550.0], ["TopMetal1", 447.32, 750.0], ["TopMetal1", 447.32, 950.0], ["TopMetal1", 447.32, 1150.0], ["TopMetal1", 447.32, 1350.0], ["TopMetal1", 516.92, 150.0], ["TopMetal1", 516.92, 350.0], ["TopMetal1", 516.92, 550.0], ["TopMetal1", 516.92, 750.0], ["TopMetal1", 516.92, 950.0], ["TopMetal1", 516.92, 1150.0], ["TopMetal1", 516.92, 1350.0], ["TopMetal1", 586.52, 150.0], ["TopMetal1", 586.52, 350.0], ["TopMetal1", 586.52, 550.0], ["TopMetal1", 586.52, 750.0], ["TopMetal1", 586.52, 950.0], ["TopMetal1", 586.52, 1150.0], ["TopMetal1", 586.52, 1350.0], ["TopMetal1", 656.12, 150.0], ["TopMetal1", 656.12, 350.0], ["TopMetal1", 656.12, 550.0], ["TopMetal1", 656.12, 750.0], ["TopMetal1", 656.12, 950.0], ["TopMetal1", 656.12, 1150.0], ["TopMetal1", 656.12, 1350.0], ["TopMetal1", 725.72, 150.0], ["TopMetal1", 725.72, 350.0], ["TopMetal1", 725.72, 550.0], ["TopMetal1", 725.72, 750.0], ["TopMetal1", 725.72, 950.0], ["TopMetal1", 725.72, 1150.0], ["TopMetal1", 725.72, 1350.0], ["TopMetal1", 795.32, 150.0], ["TopMetal1", 795.32, 350.0], ["TopMetal1", 795.32, 550.0], ["TopMetal1", 795.32, 750.0], ["TopMetal1", 795.32, 950.0], ["TopMetal1", 795.32, 1150.0], ["TopMetal1", 795.32, 1350.0], ["TopMetal1", 864.92, 150.0], ["TopMetal1", 864.92, 350.0], ["TopMetal1", 864.92, 550.0], ["TopMetal1", 864.92, 750.0], ["TopMetal1", 864.92, 950.0], ["TopMetal1", 864.92, 1150.0], ["TopMetal1", 864.92, 1350.0], ["TopMetal1", 934.52, 150.0], ["TopMetal1", 934.52, 350.0], ["TopMetal1", 934.52, 550.0], ["TopMetal1", 934.52, 750.0], ["TopMetal1", 934.52, 950.0], ["TopMetal1", 934.52, 1150.0], ["TopMetal1", 934.52, 1350.0], ["TopMetal1", 1004.12, 150.0], ["TopMetal1", 1004.12, 350.0], ["TopMetal1", 1004.12, 550.0], ["TopMetal1", 1004.12, 750.0], ["TopMetal1", 1004.12, 950.0], ["TopMetal1", 1004.12, 1150.0], ["TopMetal1", 1004.12, 1350.0], ["TopMetal1", 1073.72, 150.0], ["TopMetal1", 1073.72, 350.0], ["TopMetal1", 1073.72, 550.0], ["TopMetal1", 1073.72, 750.0], ["TopMetal1", 1073.72, 950.0], ["TopMetal1", 1073.72, 1150.0], ["TopMetal1", 1073.72, 1350.0], ["TopMetal1", 1143.32, 150.0], ["TopMetal1", 1143.32, 350.0], ["TopMetal1", 1143.32, 550.0], ["TopMetal1", 1143.32, 750.0], ["TopMetal1", 1143.32, 950.0], ["TopMetal1", 1143.32, 1150.0], ["TopMetal1", 1143.32, 1350.0], ["TopMetal1", 1212.92, 150.0], ["TopMetal1", 1212.92, 350.0], ["TopMetal1", 1212.92, 550.0], ["TopMetal1", 1212.92, 750.0], ["TopMetal1", 1212.92, 950.0], ["TopMetal1", 1212.92, 1150.0], ["TopMetal1", 1212.92, 1350.0], ["TopMetal1", 1282.52, 150.0], ["TopMetal1", 1282.52, 350.0], ["TopMetal1", 1282.52, 550.0], ["TopMetal1", 1282.52, 750.0], ["TopMetal1", 1282.52, 950.0], ["TopMetal1", 1282.52, 1150.0], ["TopMetal1", 1282.52, 1350.0], ["TopMetal1", 1352.12, 150.0], ["TopMetal1", 1352.12, 350.0], ["TopMetal1", 1352.12, 550.0], ["TopMetal1", 1352.12, 750.0], ["TopMetal1", 1352.12, 950.0], ["TopMetal1", 1352.12, 1150.0], ["TopMetal1", 1352.12, 1350.0], ["TopMetal1", 1421.72, 150.0], ["TopMetal1", 1421.72, 350.0], ["TopMetal1", 1421.72, 550.0], ["TopMetal1", 1421.72, 750.0], ["TopMetal1", 1421.72, 950.0], ["TopMetal1", 1421.72, 1150.0], ["TopMetal1", 1421.72, 1350.0], ["TopMetal1", 1491.32, 150.0], ["TopMetal1", 1491.32, 350.0], ["TopMetal1", 1491.32, 550.0], ["TopMetal1", 1491.32, 750.0], ["TopMetal1", 1491.32, 950.0], ["TopMetal1", 1491.32, 1150.0], ["TopMetal1", 1491.32, 1350.0], ["TopMetal1", 1560.92, 150.0], ["TopMetal1", 1560.92, 350.0], ["TopMetal1", 1560.92, 550.0], ["TopMetal1", 1560.92, 750.0], ["TopMetal1", 1560.92, 950.0], ["TopMetal1", 1560.92, 1150.0], ["TopMetal1", 1560.92, 1350.0], ["TopMetal1", 1630.52, 150.0], ["TopMetal1", 1630.52, 350.0], ["TopMetal1", 1630.52, 550.0], ["TopMetal1", 1630.52, 750.0], ["TopMetal1", 1630.52, 950.0], ["TopMetal1", 1630.52, 1150.0], ["TopMetal1", 1630.52, 1350.0], ["TopMetal1", 1700.12, 150.0], ["TopMetal1", 1700.12, 350.0], ["TopMetal1", 1700.12, 550.0], ["TopMetal1", 1700.12, 750.0], ["TopMetal1", 1700.12, 950.0], ["TopMetal1", 1700.12, 1150.0], ["TopMetal1", 1700.12, 1350.0], ["TopMetal1", 1769.72, 150.0], ["TopMetal1", 1769.72, 350.0], ["TopMetal1", 1769.72, 550.0], ["TopMetal1", 1769.72, 750.0], ["TopMetal1", 1769.72, 950.0], ["TopMetal1", 1769.72, 1150.0], ["TopMetal1", 1769.72, 1350.0], ["TopMetal1", 1839.32, 150.0], ["TopMetal1", 1839.32, 350.0], ["TopMetal1", 1839.32, 550.0], ["TopMetal1", 1839.32, 750.0], ["TopMetal1", 1839.32, 950.0], ["TopMetal1", 1839.32, 1150.0], ["TopMetal1", 1839.32, 1350.0], ["TopMetal1", 1908.92, 150.0], ["TopMetal1", 1908.92, 350.0], ["TopMetal1", 1908.92, 550.0], ["TopMetal1", 1908.92, 750.0], ["TopMetal1", 1908.92, 950.0], ["TopMetal1", 1908.92, 1150.0], ["TopMetal1", 1908.92, 1350.0], ["TopMetal1", 1978.52, 150.0], ["TopMetal1", 1978.52, 350.0], ["TopMetal1", 1978.52, 550.0], ["TopMetal1", 1978.52, 750.0], ["TopMetal1", 1978.52, 950.0], ["TopMetal1", 1978.52, 1150.0], ["TopMetal1", 1978.52, 1350.0], ["TopMetal1", 2048.12, 150.0], ["TopMetal1", 2048.12, 350.0], ["TopMetal1", 2048.12, 550.0], ["TopMetal1", 2048.12, 750.0], ["TopMetal1", 2048.12, 950.0], ["TopMetal1", 2048.12, 1150.0], ["TopMetal1", 2048.12, 1350.0], ["TopMetal1", 2117.72, 150.0], ["TopMetal1", 2117.72, 350.0], ["TopMetal1", 2117.72, 550.0], ["TopMetal1", 2117.72, 750.0], ["TopMetal1", 2117.72, 950.0], ["TopMetal1", 2117.72, 1150.0], ["TopMetal1", 2117.72, 1350.0], ["TopMetal1", 2187.32, 150.0], ["TopMetal1", 2187.32, 350.0], ["TopMetal1", 2187.32, 550.0], ["TopMetal1", 2187.32, 750.0], ["TopMetal1", 2187.32, 950.0], ["TopMetal1", 2187.32, 1150.0], ["TopMetal1", 2187.32, 1350.0], ["TopMetal1", 2256.92, 150.0], ["TopMetal1", 2256.92, 350.0], ["TopMetal1", 2256.92, 550.0], ["TopMetal1", 2256.92, 750.0], ["TopMetal1", 2256.92, 950.0], ["TopMetal1", 2256.92, 1150.0], ["TopMetal1", 2256.92, 1350.0], ["TopMetal1", 2326.52, 150.0], ["TopMetal1", 2326.52, 350.0], ["TopMetal1", 2326.52, 550.0], ["TopMetal1", 2326.52, 750.0], ["TopMetal1", 2326.52, 950.0], ["TopMetal1", 2326.52, 1150.0], ["TopMetal1", 2326.52, 1350.0]]
