@@ -55,7 +55,8 @@ First review
      - The locked limits give the element and beam budget as the catch-all entry, which the
        revision's own entries tighten.
      - A sign-off run of ``dbf_eco`` with the base constraints, whose sdc check must fail, then with
-       the revision's constraints
+       the revision's constraints. Run on ``e1`` and ``e3``: the base constraints fail the sdc
+       check on the element and beam ports, and the revision's pass it (``runs/eco_trial.rst``)
    * - 5
      - The planned size of 62,000 cells lets synthesis hold 93,000, three times the estimate.
      - medium

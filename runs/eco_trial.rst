@@ -148,3 +148,64 @@ Checks of the revision
 Not run on ``e1``: DRC, LVS, routing, antenna, IR drop, power, gate simulation and sign-off's own
 equiv and rtl checks, which stay for the full run of the two-lane base. The ``frozen.except`` names
 are those of ``m6rr``, and a new base needs them again from ``make eco``'s ``eco_changes.txt``.
+
+Trials on the two-lane base
+---------------------------
+
+``e2`` ran the ECO on ``t3r``. It first stopped at once because the router had put an antenna
+diode on ``beam_ready``'s net, so the port net held two cells; the script now moves such a diode
+with the port buffer. It then stopped at its own clock check after routing (``eco: the clock tree
+differs from the base after routing``), because antenna repair had added a diode to a clock net.
+The clock check now leaves diodes out, since a diode is neither a buffer nor a gate. ``e3`` ran
+on ``t3q``, the signed-off base, and at first stopped in setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place22467/X' and net
+   'net22466' at grid (925200, 968400): found route to 1 pins, expected 8
+
+so the ECO's setup repair now sizes and swaps pins only. The second ``e3`` ran to GDS in 28
+minutes at four threads::
+
+   PASS eco count: 88 of 68128 standard cells added, removed, resized or moved (0.13%), limit 2725
+
+(4 router diodes added, 9 cells resized on the port paths, 82 moved, 165 nets routed again).
+``signoff/dbf_eco.toml`` now names ``e3`` and ``t3q``, with ``t3q``'s change list under
+``frozen.except`` and the two-lane feed points. Sign-off gave (``--only timing,frozen``):
+
+================================ ==========================================================
+Check                            ``e3``
+================================ ==========================================================
+frozen                           pass, 8 of 8 (81 changes allowed by the list)
+sdc, constrained, exceptions     pass
+corners, parasitics              pass
+slack                            setup -0.899 ns on 66 endpoints (``t3q``: -0.880 ns on 71),
+                                 the same lane 0 paths; hold met
+clocks                           the base's one clock pin over 150 ps at typical (195.3 ps)
+electrical                       24 slew and 4 capacitance pins, the base's nets
+================================ ==========================================================
+
+The first ``frozen`` run failed on three list entries that matched no change (``ANTENNA_614``,
+which sign-off does not count, and two buffers that were only resized), which were then taken
+out. With the base SDC in place of the revision's, the sdc check failed as finding 4 requires::
+
+   fail input_delay/func: elem_cfg, elem_data[0], elem_data[10] and 95 more: [0, 2.86] ns against
+        the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.57)
+   fail output_delay/func: beam_data[0], beam_data[10], beam_data[11] and 34 more: [0, 2.86] ns
+        against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.93)
+
+The port paths, timed in OpenROAD on the extracted parasitics with the revision's functional SDC
+(worst slack in ns, setup at slow and hold at fast):
+
+================== ============================= ==============================
+Ports              ``t3q`` (base pins, east)     ``e3`` (revision pins, north)
+================== ============================= ==============================
+Element inputs     +1.831 / +0.069               +1.831 / +0.069
+``elem_ready``     +2.516 / +0.206               +2.516 / +0.206
+Beam outputs       +0.703 / +0.340               +0.240 / +0.231
+``beam_ready``     -0.082 / +0.316               +0.331 / +0.132
+================== ============================= ==============================
+
+Every revision budget is met on ``e3``. ``beam_ready`` misses on the base with its pin on the east
+edge, so the budgets bind. ``make eco-equiv BASE=t3q RUN=e3`` proved the ECO netlist
+equal to the base's (``Found 54821 $equiv cells ... 54821 are proven and 0 are unproven``). Not run on ``e3``: DRC, LVS, routing, antenna, IR drop, power,
+gate simulation and sign-off's equiv and rtl checks. Revision B is not signed off, since the base's
+own misses stand in it as well.

@@ -144,24 +144,24 @@ The diodes grew by the 888 placed beside the SRAM inputs, which closed the anten
 Before and after
 ----------------
 
-=========================================== ================== ==================
-Figure (slow corner unless stated)          ``m6rr`` (4 lanes) ``t3q`` (2 lanes)
-=========================================== ================== ==================
-Logic cells / flip-flops (synthesis)        72,968 / 6,962     53,987 / 6,127
-Die (um)                                    2,536.32 x 1,583.82 2,352.96 x 1,470.42
-Standard-cell area (um2)                    1,252,515          1,005,181
-Utilization                                 51.9%              52.9%
-Setup, func (extracted)                     -0.237 ns, 9       -0.880 ns, 71
-Setup TNS                                   -0.74 ns           -11.94 ns
-Hold                                        met                met
-Clock insertion / skew, slow                2.878 / 0.444 ns   2.454 / 0.457 ns
-Clock slew at typical, pins over 150 ps     0                  1 (194.5 ps)
-Slew / capacitance pins over                12 / 1             25 / 4
-Antenna nets                                1                  0
-Static IR, VDD / VSS                        0.19% / 0.18%      0.20% / 0.22%
-Power (workload, typical)                   90.17 mW           80.62 mW
-DRC, LVS                                    clean              clean
-=========================================== ================== ==================
+=========================================== ==================== ====================
+Figure (slow corner unless stated)          ``m6rr`` (4 lanes)   ``t3q`` (2 lanes)
+=========================================== ==================== ====================
+Logic cells / flip-flops (synthesis)        72,968 / 6,962       53,987 / 6,127
+Die (um)                                    2,536.32 x 1,583.82  2,352.96 x 1,470.42
+Standard-cell area (um2)                    1,252,515            1,005,181
+Utilization                                 51.9%                52.9%
+Setup, func (extracted)                     -0.237 ns, 9         -0.880 ns, 71
+Setup TNS                                   -0.74 ns             -11.94 ns
+Hold                                        met                  met
+Clock insertion / skew, slow                2.878 / 0.444 ns     2.454 / 0.457 ns
+Clock slew at typical, pins over 150 ps     0                    1 (194.5 ps)
+Slew / capacitance pins over                12 / 1               25 / 4
+Antenna nets                                1                    0
+Static IR, VDD / VSS                        0.19% / 0.18%        0.20% / 0.22%
+Power (workload, typical)                   90.17 mW             80.62 mW
+DRC, LVS                                    clean                clean
+=========================================== ==================== ====================
 
 The sequencer's ``proc_half`` path of ``m6rr`` is gone: with a copy of the read half in each bank
 pair no path from it is among the 71. The antenna miss is gone with the diodes at the SRAM inputs.

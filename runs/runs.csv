@@ -28,3 +28,5 @@ t3r,dbcf53b,2,-noabc,route repair of t3 with W-row crossing buffers (GDS; whole 
 t3rr,dbcf53b,2,-noabc,second route repair (failed: GRT-0703),53987,6127,,,,,,,,,route_t3.rst
 t5,dbcf53b,2,-noabc,global placement with band regions (failed: FLW-0024),53987,6127,,,,,,,,,route_t3.rst
 t3q,dbcf53b,2,-noabc,route repair of t3 (GDS; whole sign-off run),53987,6127,1005181,52.9,-0.880,-11.94,0.000,0.039,,0,route_t3.rst
+e2,dbcf53b,2,-noabc,I/O ECO of t3r (failed: own clock check after routing),53987,6127,,,,,,,,,eco_trial.rst
+e3,dbcf53b,2,-noabc,I/O ECO of t3q (GDS; timing and frozen sign-off),53987,6127,,,-0.899,-11.58,0.000,,,,eco_trial.rst

@@ -22,8 +22,9 @@ off either.
 
 Bench figures come from `signoff run signoff/dbf.toml --only bench,coverage,mutants` on the frozen
 RTL (commit dbcf53b). Layout figures come from run `t3` (flow of commit 8fb6ebd) and its repaired
-run `t3q` (the one round of repair that `make signoff` runs since commit eefbf21), read by the whole sign-off run (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, record) and the project's own checks, whose figures
-are given below. Records: `runs/route_t3.rst` and `runs/eco_trial.rst`.
+run `t3q` (the one round of repair that `make signoff` runs since commit eefbf21), read by the
+whole sign-off run (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, record) and
+the project's own checks. Records: `runs/route_t3.rst` and `runs/eco_trial.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,7 +46,7 @@ are given below. Records: `runs/route_t3.rst` and `runs/eco_trial.rst`.
 | Routing, DRC, LVS | clean | no open or rule violation; DRC clean (862 rules); LVS clean (205,031 instances, SRAMs as the kit's black boxes) | sign-off on `t3q` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set in `flow/` and checked by `make check-floorplan` | `t3q` |
 | Scan | six chains balanced within one flop | six chains of 1,021 or 1,022 flops | `make scan-flush` on `t3q` |
-| Revision B | both revisions signed off | not signed off; ECO trials on `m6rr` (`e1`) and on `t3q` (`e3`) in `runs/eco_trial.rst` | |
+| Revision B | both revisions signed off | not signed off: ECO `e3` on `t3q` changes 88 of 68,128 cells (limit 4%), meets every revision port budget (beam outputs +0.240 ns, `beam_ready` +0.331 ns, element inputs +1.831 ns) and passes frozen, but keeps the base's misses (setup -0.899 ns) | `runs/eco_trial.rst` |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The cell count is
 above the estimate of 31,000 at either lane count: two lanes, the nearer, give 53,987 logic cells,
