@@ -169,4 +169,6 @@ The slew misses and the new setup and clock-slew misses all come from the placem
 row described above. Whether the lane band's smaller share of the height (half, against three
 fifths at four lanes) adds to it was not tried.
 
-Not checked in this pass: the hand-off views (``make views``) were not written for ``t3q``.
+``make views RUN=t3q`` wrote the hand-off views (LEF, a Liberty file for each corner from a
+session of its own, netlist, GDS, SPEF and SDC) into build/views. They were written, not checked
+against a top level.
