@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
 
-# Flow runs are pinned to a share of the machine.
-NUM_CORES ?= 6
+# Every flow run uses six threads, whatever the caller asks. Detailed routing and repair give
+# another layout at another thread count, and a rebuild must repeat the released one.
+FLOW_THREADS = 6
 
 # A run's own folder: make place RUN=density55. A trial at another lane count gets one by default.
 LANES ?=
@@ -18,7 +19,7 @@ WORK_HOME = $(CURDIR)/$(WORK)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=$(RUN) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(RUN) NUM_CORES=$(FLOW_THREADS)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dbf/$(RUN)
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/dbf/$(RUN)
 
@@ -93,11 +94,16 @@ image:
 route:
 	$(ORFS) sram-libs route
 
+# The stream writer stamps the date into the GDS headers, so they are cleared after each merge.
+CLEAR_GDS_DATES = $(PYTHON_EXE) scripts/gds_timestamps.py $(RESULTS)/6_final.gds
+
 finish:
 	$(ORFS) sram-libs finish
+	$(CLEAR_GDS_DATES)
 
 gds:
 	$(ORFS) sram-libs $(RESULTS)/6_final.gds
+	$(CLEAR_GDS_DATES)
 
 # Sign-off feed points for signoff/dbf.toml, from the grid of a run's floorplan
 power-sources:
@@ -122,6 +128,7 @@ route-repair-stage:
 	rm -rf $(RESULTS)/spef $(RESULTS)/6_final.* $(RESULTS)/6_1_*
 	$(ORFS) sram-libs run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
 	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(CLEAR_GDS_DATES)
 
 # Parasitics of the final database at each corner, for the clock check
 PARASITICS = $(RESULTS)/spef
@@ -134,81 +141,75 @@ AREA_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).
 area-classes:
 	AREA_STAGES="$(AREA_STAGES)" $(call openroad,flow/area_classes.tcl,$(RESULTS)/1_synth.odb)
 
-# Hand-off views of a run for one revision under build/views/REVISION: make views RUN=t3q, or
-# make views RUN=e3 REVISION=dbf_eco. The parasitics are the ones that make spef extracted.
-REVISION ?= dbf
-VIEWS = build/views/$(REVISION)
-VIEWS_WORK = build/views_work/$(REVISION)
-VIEW_CORNERS = slow typ fast
-VIEW_SDC = constraints/$(REVISION)_func.sdc
-VIEWS_THREADS = 4
-views_session = openroad -no_init -exit -threads $(VIEWS_THREADS) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || \
-	{ tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
-views:
-	@test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds -a -f $(RESULTS)/6_final.v || \
-	  { echo "views: no final database, GDS and netlist under $(RESULTS)" >&2; exit 1; }
-	@for corner in $(VIEW_CORNERS); do test -f $(PARASITICS)/$$corner.spef || \
-	  { echo "views: no $(PARASITICS)/$$corner.spef, make spef RUN=$(RUN) first" >&2; exit 1; }; done
-	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_RUN=$(RUN) VIEWS_DIR=$(VIEWS) \
-	  $(call views_session,flow/write_views.tcl,write_views)
-	for corner in $(VIEW_CORNERS); do for step in slews model; do \
-	  VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_RUN=$(RUN) VIEW_CORNER=$$corner VIEW_STEP=$$step \
-	    VIEW_SPEF=$(PARASITICS)/$$corner.spef VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
-	    $(call views_session,flow/write_liberty.tcl,write_liberty_$${corner}_$$step); \
-	done; done
-	cp constraints/$(REVISION)_func.sdc constraints/$(REVISION)_shift.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dbf.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dbf.v
-	for corner in $(VIEW_CORNERS); do cp $(PARASITICS)/$$corner.spef $(VIEWS)/dbf_$$corner.spef; done
-	$(PYTHON_EXE) scripts/view_digests.py $(VIEWS) | tee $(VIEWS_WORK)/digests.txt
+# Hand-off views of a run and their check
+include scripts/views.mk
 
-# The views against the routed block: LEF pins against the GDS, and port slacks through the Liberty
-# in a stand-in top against the flat block's. VIEWS=views/dbf checks the committed views instead.
-# The self-test plants a moved pin and a removed arc, and each must fail.
-.PHONY: check-views check-views-selftest
-CHECK_VIEWS_OUT = build/views_check/$(REVISION)
-CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --odb $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds \
-	--spef-dir $(PARASITICS) --sdc $(VIEW_SDC) --threads $(VIEWS_THREADS)
-check-views:
-	$(CHECK_VIEWS) --views $(VIEWS) --build $(CHECK_VIEWS_OUT)
-
-VIEWS_SELFTEST = build/views_selftest/$(REVISION)
-check-views-selftest: SELFTEST = $(VIEWS_SELFTEST)
-check-views-selftest:
-	$(PYTHON_EXE) tests/views/plant_fault.py moved-pin $(VIEWS) $(VIEWS_SELFTEST)/moved_pin
-	$(PYTHON_EXE) tests/views/plant_fault.py dropped-arc $(VIEWS) $(VIEWS_SELFTEST)/dropped_arc
-	$(call expect_failure,views_moved_pin,\
-	  $(CHECK_VIEWS) --views $(VIEWS_SELFTEST)/moved_pin --build $(VIEWS_SELFTEST)/moved_pin_check --corners slow,\
-	  FAIL pin elem_data\[5\] on Metal3: LEF)
-	$(call expect_failure,views_dropped_arc,\
-	  $(CHECK_VIEWS) --views $(VIEWS_SELFTEST)/dropped_arc --build $(VIEWS_SELFTEST)/dropped_arc_check --corners slow,\
-	  FAIL slow setup: 1 elem_\* ports have no setup timing through the views)
-
-# Everything from a clean checkout to GDS, three rounds of repair on the routed database, then
-# sign-off and the project's own checks on the repaired run. Every step runs, and the target fails
-# if any failed. Each round times its database with the parasitics extracted from the one before.
-SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
-SIGNOFF_STEPS = signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
+# Everything from a clean checkout: the base to GDS with up to three rounds of repair on the routed
+# database (a round that finds nothing to repair keeps the database), then revision B's ECO on it,
+# the views of both, and sign-off and the project's own checks on both. Each round times its
+# database with the parasitics extracted from the one before. Every step runs, each step's result
+# goes into $(SIGNOFF_STEPS_FILE), and the target fails if any failed.
+signoff: RUN = rel
 FINAL_RUN ?= $(RUN)rrr
+ECO_RUN ?= $(RUN)e
+SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
+SIGNOFF_STEPS_FILE = build/flow/signoff_$(RUN)_steps.txt
+BASE_STEPS = signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan signoff-views
+ECO_STEPS = eco-equiv eco-frozen-check signoff-run signoff-fourstate signoff-clock signoff-scan signoff-views
 signoff:
+	@mkdir -p build/flow
+	@rm -f $(SIGNOFF_STEPS_FILE)
 	$(MAKE) --no-print-directory finish spef RUN=$(RUN)
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)r REPAIR_SOURCE=$(RUN)
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)rr REPAIR_SOURCE=$(RUN)r
 	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)rr
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base-steps signoff-eco-steps \
+	  FINAL_RUN=$(FINAL_RUN) ECO_RUN=$(ECO_RUN) SIGNOFF_STEPS_FILE=$(SIGNOFF_STEPS_FILE)
+	@cat $(SIGNOFF_STEPS_FILE)
+	@failed=$$(grep -c '^FAIL' $(SIGNOFF_STEPS_FILE)); \
+	total=$$(grep -c '^\(PASS\|FAIL\)' $(SIGNOFF_STEPS_FILE)); \
+	echo "make signoff: $$failed of $$total steps failed (base $(FINAL_RUN), revision B $(ECO_RUN))"; \
+	test $$failed -eq 0 -a $$total -eq $(words $(BASE_STEPS) $(ECO_STEPS) eco)
+
+# One revision's steps: a failed step is noted, and the rest still run.
+run_steps = for step in $(2); do \
+	  echo "=== $(1) $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(3); then echo "PASS $(1) $$step" >> $(SIGNOFF_STEPS_FILE); \
+	  else echo "FAIL $(1) $$step" >> $(SIGNOFF_STEPS_FILE); fi; \
+	done
+
+.PHONY: signoff-base-steps signoff-eco-steps signoff-views eco-frozen-check
+signoff-base-steps:
 	$(MAKE) --no-print-directory views RUN=$(FINAL_RUN)
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step RUN=$(FINAL_RUN); then echo "PASS $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
-	done; \
-	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
-	test $$failed -eq 0
+	$(call run_steps,dbf,$(BASE_STEPS),RUN=$(FINAL_RUN))
+
+signoff-eco-steps:
+	if $(MAKE) --no-print-directory eco spef BASE=$(FINAL_RUN) RUN=$(ECO_RUN); then \
+	  echo "PASS dbf_eco eco" >> $(SIGNOFF_STEPS_FILE); \
+	  $(MAKE) --no-print-directory views RUN=$(ECO_RUN) REVISION=dbf_eco; \
+	  $(call run_steps,dbf_eco,$(ECO_STEPS),RUN=$(ECO_RUN) BASE=$(FINAL_RUN) REVISION=dbf_eco); \
+	else echo "FAIL dbf_eco eco" >> $(SIGNOFF_STEPS_FILE); fi
+
+# The frozen list that this ECO run gives, against the committed one
+ECO_FROZEN_WORK = build/flow/eco_frozen_$(RUN)
+eco-frozen-check:
+	@mkdir -p $(ECO_FROZEN_WORK)
+	cp signoff/dbf_eco.toml $(ECO_FROZEN_WORK)/dbf_eco.toml
+	$(MAKE) --no-print-directory eco-frozen RUN=$(RUN) ECO_CONFIG=$(ECO_FROZEN_WORK)/dbf_eco.toml
+	sed -n '/begin generated list/,/end generated list/p' signoff/dbf_eco.toml | grep -v '^#' > $(ECO_FROZEN_WORK)/committed.txt
+	sed -n '/begin generated list/,/end generated list/p' $(ECO_FROZEN_WORK)/dbf_eco.toml | grep -v '^#' > $(ECO_FROZEN_WORK)/rebuilt.txt
+	diff $(ECO_FROZEN_WORK)/committed.txt $(ECO_FROZEN_WORK)/rebuilt.txt || \
+	  { echo "eco-frozen-check: the frozen list of $(RUN) differs from signoff/dbf_eco.toml" >&2; exit 1; }
 
 signoff-run:
-	signoff run signoff/dbf.toml -D run=$(RUN) --out $(SIGNOFF_OUT) -v
+ifeq ($(REVISION),dbf_eco)
+	signoff run signoff/dbf_eco.toml -D run=$(RUN) -D base=$(BASE) --out build/flow/signoff_$(RUN) -v
+else
+	signoff run signoff/dbf.toml -D run=$(RUN) --out build/flow/signoff_$(RUN) -v
+endif
+
+signoff-views:
+	$(MAKE) --no-print-directory check-views RUN=$(RUN) REVISION=$(REVISION)
 
 signoff-fourstate:
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(RESULTS)/6_final.v
@@ -255,7 +256,7 @@ export ECO_LIMIT_PCT
 
 .PHONY: eco eco-equiv eco-count-selftest eco-frozen
 ECO_THREADS = 4
-eco eco-equiv: NUM_CORES = $(ECO_THREADS)
+eco eco-equiv: FLOW_THREADS = $(ECO_THREADS)
 
 eco:
 	@test -n "$(BASE)" -a "$(BASE)" != "$(RUN)" || { echo "eco: give BASE=<base run> and a RUN of its own" >&2; exit 1; }
@@ -270,6 +271,7 @@ eco:
 	  RUN_SCRIPT=$(CURDIR)/eco/dbf_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) DBF_SDC=$(ECO_SDC) do-6_report do-gds
+	$(CLEAR_GDS_DATES)
 	@echo "eco: make eco-frozen RUN=$(RUN) writes this run's [frozen] except list into $(ECO_CONFIG)"
 
 # Equivalence of the ECO's netlist to the base's, both written from their final databases. ECO_GATE

@@ -22,6 +22,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(DBF_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The free enable is repaired for hold alone. Its setup to the scan flops belongs to the shift
+  # mode's 20 ns period, where sign-off times it, and functional operation holds it low.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads at every port

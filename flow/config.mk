@@ -63,6 +63,11 @@ ifneq ($(LANES),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 endif
 
+# Registers of the four bank pairs that compute the same function (the pairs' write enables and
+# requests) are kept apart. Merged, one register drove the pins of two pairs, 418 um apart, and
+# its write enable reached bank 1A with a slew of 0.79 ns at the slow corner.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
 # Floorplan: outline, macros, pins and grid
 DBF_FLOORPLAN ?= $(FLOW_DIR)/floorplan.mk
 include $(DBF_FLOORPLAN)
@@ -108,6 +113,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 # Port budgets follow the tree's mean arrival, so the SDC is sourced again after it and repair runs there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Wire parasitics for placement and global route, fitted to the extracted parasitics of a routed
+# run of this floorplan. The platform's figures gave Metal5 half its capacitance and every metal
+# layer up to six times its resistance, and global route read +0.011 ns where the extracted
+# database then read -1.674 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# What global route still misses per net (detours, coupling) is taken as a setup margin.
+export SETUP_SLACK_MARGIN = 0.1
 
 # Hold is repaired 50 ps past zero, because extracted parasitics at sign-off move it by tens of ps.
 export HOLD_SLACK_MARGIN = 0.05

@@ -259,3 +259,60 @@ foreach pass {capture other} {
   }
 }
 puts "floorplan: [dict size $w_cells] weight memory pin cells placed in the channels"
+
+# Covariance memory pin cells
+# C0 and C1 have their pins on the south edge. Cells on a net of one memory's
+# pins stand in the rows below it at the pin's x, read capture first. Left to
+# global placement, a capture register went some 200 um into the solver and
+# its data output drove two wire buffers and the limit of 64 fF.
+set c_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $memory_master
+      || ![regexp {^u_cov[01][./]} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 9
+        || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set other_macros 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock] && [$other getInst] ne $inst} {
+        incr other_macros
+      }
+    }
+    if {$other_macros} {
+      continue
+    }
+    set pin_x [microns [[$iterm getBBox] xCenter]]
+    set capture [string match A_DOUT* [[$iterm getMTerm] getName]]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![[$cell getMaster] isBlock]} {
+        dict lappend c_cells $cell [list $pin_x $capture]
+      }
+    }
+  }
+}
+set below_c_row [expr {$c_row_y - $row_height / 2}]
+foreach pass {capture other} {
+  set order {}
+  dict for {cell uses} $c_cells {
+    set capture [expr {[lsearch -index 1 $uses 1] >= 0}]
+    if {($pass eq "capture") != $capture} {
+      continue
+    }
+    set x 0.0
+    foreach use $uses {
+      set x [expr {$x + [lindex $use 0] / [llength $uses]}]
+    }
+    lappend order [list $cell $x]
+  }
+  foreach item [lsort -real -index 1 $order] {
+    lassign $item cell x
+    place_near $cell [expr {max($core_lx + $site_width, $x - 40)}] $below_c_row 1 [expr {$x + 80}]
+  }
+}
+puts "floorplan: [dict size $c_cells] covariance memory pin cells placed below the row"

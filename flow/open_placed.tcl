@@ -11,5 +11,5 @@ if {[string match {[4-6]_*} [file tail $::env(PLACED_DB)]]} {
 # The mode's own case analysis applies here, not the flow's free scan enable.
 unset -nocomplain ::env(DBF_SCAN_FREE)
 read_sdc $::env(DBF_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

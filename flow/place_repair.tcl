@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 
+# The flow's detailed placement step reads the platform's wire parasitics again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT)
 if {[remove_rebuffer_chains]} {

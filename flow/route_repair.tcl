@@ -38,6 +38,21 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# A round that finds nothing to repair at either corner keeps the database as it is.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(SPEF_DIR) $corner.spef]
+}
+set misses [list setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+utl::info FLW 961 "Route repair: misses on extracted parasitics: $misses."
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+  utl::info FLW 962 "Route repair: nothing to repair, the database is kept."
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
+}
+
 # Global routes
 # The global router skips every net that already has a detailed wire, so this pass routes only
 # nets without one. The detailed wires stay as they are until a net's pins change.
