@@ -28,7 +28,7 @@ openroad = PLACED_DB=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) \
 	RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(basename $(notdir $(2)))
 
 .PHONY: all synth floorplan place cts ci-flow early check-floorplan net-detours revision-sta image signoff ci ci-signoff clean-run
-.PHONY: route finish gds spef views area-classes power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
+.PHONY: density route finish gds spef views area-classes power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
 
 all: place
 
@@ -140,6 +140,10 @@ spef:
 AREA_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).odb)
 area-classes:
 	AREA_STAGES="$(AREA_STAGES)" $(call openroad,flow/area_classes.tcl,$(RESULTS)/1_synth.odb)
+
+# Metal density per layer of a run's GDS, the top level's input for its fill
+density:
+	$(PYTHON_EXE) scripts/metal_density.py $(RESULTS)/6_final.gds | tee $(REPORTS)/metal_density.txt
 
 # Hand-off views of a run and their check
 include scripts/views.mk

@@ -87,6 +87,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # it overflowed across W0 into the solver band, and nets between the two halves detoured round
 # the memory row. A target of about 0.70 (0.74 timing-driven) keeps the lanes below it.
 export PLACE_DENSITY_LB_ADDON ?= 0.36
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_threads.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
