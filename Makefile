@@ -167,6 +167,13 @@ signoff:
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)r REPAIR_SOURCE=$(RUN)
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)rr REPAIR_SOURCE=$(RUN)r
 	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)rr
+	$(MAKE) --no-print-directory signoff-steps RUN=$(RUN)
+
+# The steps after the base's layout, on its final run: make signoff-steps RUN=rel
+signoff-steps: RUN = rel
+signoff-steps:
+	@mkdir -p build/flow
+	@rm -f $(SIGNOFF_STEPS_FILE)
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base-steps signoff-eco-steps \
 	  FINAL_RUN=$(FINAL_RUN) ECO_RUN=$(ECO_RUN) SIGNOFF_STEPS_FILE=$(SIGNOFF_STEPS_FILE)
 	@cat $(SIGNOFF_STEPS_FILE)
@@ -182,7 +189,7 @@ run_steps = for step in $(2); do \
 	  else echo "FAIL $(1) $$step" >> $(SIGNOFF_STEPS_FILE); fi; \
 	done
 
-.PHONY: signoff-base-steps signoff-eco-steps signoff-views eco-frozen-check
+.PHONY: signoff-steps signoff-base-steps signoff-eco-steps signoff-views eco-frozen-check
 signoff-base-steps:
 	$(MAKE) --no-print-directory views RUN=$(FINAL_RUN)
 	$(call run_steps,dbf,$(BASE_STEPS),RUN=$(FINAL_RUN))

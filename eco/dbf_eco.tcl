@@ -95,9 +95,11 @@ foreach {name width} {beam_status 2 beam_index 2 beam_data 32} {
   }
 }
 
-# Port flop of each output, through the buffers that repair put before the port
-proc port_register {bterm} {
+# Drivers of an output from its port back to its register, through the buffers that repair put
+# before the port; empty if no register is found within eight stages
+proc port_drivers {bterm} {
   set net [$bterm getNet]
+  set drivers {}
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -106,18 +108,19 @@ proc port_register {bterm} {
       }
     }
     if {$driver eq "NULL"} {
-      return NULL
+      return {}
     }
+    lappend drivers $driver
     if {[[$driver getMaster] isSequential]} {
-      return $driver
+      return $drivers
     }
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
-      return NULL
+      return {}
     }
     set net [$input getNet]
   }
-  return NULL
+  return {}
 }
 
 # The cell on the port's own net: the output's driver or the input's single load. An antenna
@@ -140,15 +143,17 @@ proc port_cell {bterm} {
 
 set port_cells {}
 set port_registers {}
+set port_chains {}
 foreach name $beam_pins {
   set bterm [$block findBTerm $name]
   lappend port_cells [port_cell $bterm]
   if {[$bterm getIoType] eq "OUTPUT"} {
-    set register [port_register $bterm]
-    if {$register eq "NULL"} {
+    set drivers [port_drivers $bterm]
+    if {$drivers eq {}} {
       error "eco: no register found behind $name"
     }
-    lappend port_registers $register
+    lappend port_registers [lindex $drivers end]
+    lappend port_chains [lreverse $drivers]
   }
 }
 
@@ -216,9 +221,46 @@ foreach name $beam_outputs inst $port_registers {
     [expr {round($y + $dy / $distance * $reach * $dbu)}]
   $inst setPlacementStatus PLACED
 }
-set moved_cells [lsort -unique [concat $port_cells $port_registers $port_diodes]]
-utl::info FLW 970 "ECO: [llength $beam_pins] beam pins, [llength $port_cells] port buffers and\
-  [llength [lsort -unique $port_registers]] port flops moved."
+
+# Repeaters between port flop and port buffer
+# The base's repair placed them on the way to the east pins, up to 800 um east of the window, so
+# left there they make each port path run out and back. Each goes onto the line from its flop to
+# its port buffer, evenly spaced. An antenna diode on a net of the chain goes with the cell that
+# the net feeds, because the router put it there for the old wire.
+set repeaters {}
+set chain_diodes {}
+foreach chain $port_chains {
+  lassign [[lindex $chain 0] getLocation] flop_x flop_y
+  lassign [[lindex $chain end] getLocation] port_x port_y
+  set stages [expr {[llength $chain] - 1}]
+  for {set i 1} {$i < $stages} {incr i} {
+    set inst [lindex $chain $i]
+    $inst setLocation [expr {round($flop_x + ($port_x - $flop_x) * $i / double($stages))}] \
+      [expr {round($flop_y + ($port_y - $flop_y) * $i / double($stages))}]
+    $inst setPlacementStatus PLACED
+    lappend repeaters $inst
+  }
+  for {set i 0} {$i < $stages} {incr i} {
+    set sink [lindex $chain [expr {$i + 1}]]
+    foreach output [[lindex $chain $i] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set diode [$iterm getInst]
+        if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
+          $diode setLocation {*}[$sink getLocation]
+          $diode setPlacementStatus PLACED
+          lappend chain_diodes $diode
+        }
+      }
+    }
+  }
+}
+set moved_cells [lsort -unique [concat $port_cells $port_registers $repeaters $port_diodes $chain_diodes]]
+utl::info FLW 970 "ECO: [llength $beam_pins] beam pins, [llength $port_cells] port buffers,\
+  [llength [lsort -unique $port_registers]] port flops, [llength [lsort -unique $repeaters]] repeaters and\
+  [llength [lsort -unique $chain_diodes]] diodes on their nets moved."
 
 # Parasitics
 # Every net is estimated from placement, and the base's extracted parasitics then replace the
