@@ -1,18 +1,19 @@
-# Timing view of the routed block at one corner, in functional mode
+# Timing view of the routed block at one corner, in one mode
 # One corner a session: with several loaded, the fast view took the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set name [dict get {func dbf shift dbf_shift} $mode]_$corner
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set work $::env(VIEWS_WORK)
-set slews [file join $work dbf_${corner}_slews.tcl]
+set slews [file join $work ${name}_slews.tcl]
 
 read_liberty [file join $kit sg13g2_stdcell lib sg13g2_stdcell_$suffix.lib]
 foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty [file join $kit sg13g2_sram lib ${sram}_$sram_suffix.lib]
 }
 read_db $::env(VIEWS_DB)
-set ::clock_tree_built 1
 
 proc port_pin {port} {
   sta::get_port_pin_error port $port
@@ -57,11 +58,10 @@ source $slews
 read_spef $::env(VIEW_SPEF)
 
 # The model is nominal, because write_timing_model sets every timing derate aside while it works.
-# The port budgets count from the clock at the register nearest the mean arrival (the reference
-# pin in the resolved SDC), so its early and late arrival go into the library's comment.
+# The port budgets count from the clock at the reference register of the view SDC, so its early
+# and late arrival go into the library's comment.
 unset_timing_derate
-set mean [mean_clock_arrival clk]
-set resolved [file join $work dbf_${corner}_resolved.sdc]
+set resolved [file join $work ${name}_resolved.sdc]
 write_sdc -no_timestamp $resolved
 set stream [open $resolved]
 set found [regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $stream] -> reference]
@@ -69,16 +69,18 @@ close $stream
 if {!$found} {
   utl::error FLW 958 "views: the port delays of [file tail $::env(VIEW_SDC)] have no reference pin"
 }
+report_checks -path_delay max > /dev/null
 set early [format %.3f [get_property [get_pins $reference] arrival_min_rise]]
 set late [format %.3f [get_property [get_pins $reference] arrival_max_rise]]
 
-set lib [file join $::env(VIEWS_DIR) dbf_$corner.lib]
-write_timing_model -library_name dbf_$corner $lib
+set lib [file join $::env(VIEWS_DIR) $name.lib]
+write_timing_model -library_name $name $lib
 
 set stream [open $lib]
 set text [read $stream]
 close $stream
-set comment "dbf from run $::env(VIEWS_RUN), written by make views (flow/write_liberty.tcl), at the $corner corner in functional mode, without OCV derates; port budgets count from the clock at the register nearest the mean arrival, $early ns early and $late ns late"
+set mode_name [dict get {func functional shift "scan shift"} $mode]
+set comment "dbf from run $::env(VIEWS_RUN), written by make views (flow/write_liberty.tcl), at the $corner corner in $mode_name mode, without OCV derates; port budgets count from the clock at the reference register of [file tail $::env(VIEW_SDC)], the one nearest the mean arrival, $early ns early and $late ns late"
 if {![regsub {comment\s*: "";} $text "comment : \"$comment\";" text]} {
   utl::error FLW 956 "views: no comment attribute in $lib"
 }
@@ -134,8 +136,8 @@ foreach line [split $text "\n"] {
   }
   lappend lines $line
 }
-set stream [open [file join $::env(VIEWS_DIR) dbf_${corner}_min.lib] w]
+set stream [open [file join $::env(VIEWS_DIR) ${name}_min.lib] w]
 puts -nonewline $stream [join $lines "\n"]
 close $stream
-utl::info FLW 957 "views: $corner model and hold view written ($moved clock-to-output tables moved),\
-  mean clock arrival [format %.3f $mean] ns, budgets from $reference at $early to $late ns"
+utl::info FLW 957 "views: $name model and hold view written ($moved clock-to-output tables moved),\
+  budgets from $reference at $early to $late ns"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views of dbf against the routed block: LEF pins against the GDS, Liberty port timing against the flat block."""
+"""Hand-off views of dbf against the routed block: LEF pins against the GDS, the view SDCs standing alone,
+and port timing through the Liberty and the netlist against the flat block in each mode."""
 
 import argparse
 import math
@@ -29,7 +30,22 @@ GROUPS = [
     ("beam_ready", "input", re.compile(r"^beam_ready$")),
     ("dac_in", "input", re.compile(r"^dac_in\[\d+\]$")),
     ("dac_out", "output", re.compile(r"^dac_out\[\d+\]$")),
+    ("scan_in", "input", re.compile(r"^scan_in\[\d+\]$")),
+    ("scan_out", "output", re.compile(r"^scan_out\[\d+\]$")),
 ]
+SCAN_ENABLE = ("scan_en", "input", re.compile(r"^scan_en$"))
+
+# Each mode's Liberty views, their corners and port groups. scan_en is held by case analysis in
+# functional mode and is timed in shift mode only.
+MODES = {
+    "func": {"prefix": "dbf", "corners": CORNERS, "groups": GROUPS},
+    "shift": {"prefix": "dbf_shift", "corners": ["slow", "fast"], "groups": GROUPS + [SCAN_ENABLE]},
+}
+
+# A view SDC must stand alone: these commands read files, and a word that begins with / or ~ is a
+# path outside the views.
+FILE_COMMANDS = re.compile(r"(?:^|[\[;{])\s*(source|include|load|open|exec|read_\w+)\s+([^\];}]*)")
+ABSOLUTE_PATH = re.compile(r"(?:^|[\s{\"\[])([/~][\w.~/-][^\s\]}\"]*)")
 
 # IHP SG13G2 stream layers: drawing, pin and label purposes
 GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
@@ -41,6 +57,7 @@ OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 SUPPLIES = {"VDD", "VSS"}
 
 failures = []
+notes = []
 
 
 def fail(message):
@@ -194,25 +211,68 @@ def check_pins(lef_path, gds_path):
           f"{len(gds_supply)} supply pin boxes on TopMetal1")
 
 
+# View SDCs
+
+def check_sdc(path, folder):
+    """Every file that the SDC names must lie in the views folder."""
+    name = os.path.basename(path)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.lstrip().startswith("#"):
+                continue
+            code = line.split(";#")[0]
+            for command, argument in FILE_COMMANDS.findall(code):
+                words = [word.strip('{}"') for word in argument.split() if not word.startswith("-")]
+                target = words[-1] if words else ""
+                if target.startswith(("/", "~")):
+                    continue
+                inside = os.path.realpath(os.path.join(folder, target)).startswith(os.path.realpath(folder) + os.sep)
+                if not target or "$" in target or "[" in target or not inside:
+                    fail(f"{name} line {number}: {command} names {target or 'no file'} outside the views folder")
+            for found in ABSOLUTE_PATH.findall(code):
+                fail(f"{name} line {number} names {found} outside the views folder")
+
+
 # Port timing
 
-def run_session(corner, side, environment, build, threads):
-    report = os.path.join(build, f"{side}_{corner}.txt")
-    log = os.path.join(build, f"{side}_{corner}.log")
+def run_session(side, mode, corner, environment, build, threads):
+    report = os.path.join(build, f"{side}_{mode}_{corner}.txt")
+    log = os.path.join(build, f"{side}_{mode}_{corner}.log")
     if os.path.exists(report):
         os.remove(report)
     environment = dict(os.environ, VIEWS_SIDE=side, VIEWS_CORNER=corner, VIEWS_REPORT=report, **environment)
-    command = ["openroad", "-no_init", "-exit", "-threads", str(threads), SESSION]
+    tool = ["sta", "-no_splash"] if side == "netlist" else ["openroad"]
+    command = tool + ["-no_init", "-exit", "-threads", str(threads), SESSION]
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=SESSION_SECONDS)
     except subprocess.TimeoutExpired:
-        stop(f"{side} session at {corner} timed out after {SESSION_SECONDS} s, see {log}")
+        stop(f"{side} session in {mode} mode at {corner} timed out after {SESSION_SECONDS} s, see {log}")
+    with open(log) as handle:
+        lines = handle.readlines()
     if result.returncode != 0 or not os.path.isfile(report):
-        with open(log) as handle:
-            errors = [line.strip() for line in handle if "Error" in line or "ERROR" in line]
-        stop(f"{side} session at {corner} failed: " + ("; ".join(errors[:2]) or f"see {log}"))
+        errors = [line.strip() for line in lines if "Error" in line or "ERROR" in line]
+        stop(f"{side} session in {mode} mode at {corner} failed: " + ("; ".join(errors[:2]) or f"see {log}"))
+
+    # The view SDC must read without a message where the block is whole.
+    if side != "standin":
+        reading = False
+        for line in lines:
+            if "check_views: SDC begins" in line:
+                reading = True
+            elif "check_views: SDC ends" in line:
+                reading = False
+            elif reading and re.search(r"\b(Warning|Error|ERROR|WARNING)\b", line):
+                fail(f"{side} session in {mode} mode at {corner}: {line.strip()}")
+    if side == "netlist" and not notes:
+        unknown = {found for line in lines
+                   for found in re.findall(r"\.spef line \d+, instance (\S+?):\S+ not found", line)}
+        if unknown:
+            notes.append(unknown)
+            print(f"check_views: note: {len(unknown)} instances of the SPEF are not in "
+                  f"{os.path.basename(environment['VIEWS_NETLIST'])}, and their pins load no net there")
+
     slacks = {}
     with open(report) as handle:
         for line in handle:
@@ -230,7 +290,7 @@ def reference_arrival(liberty):
     """Early and late clock arrival, in ns, from which the view's comment says the budgets count."""
     with open(liberty) as handle:
         head = handle.read(4096)
-    found = re.search(r"register nearest the mean arrival, (-?[0-9.]+) ns early and (-?[0-9.]+) ns late", head)
+    found = re.search(r"the one nearest the mean arrival, (-?[0-9.]+) ns early and (-?[0-9.]+) ns late", head)
     if not found:
         stop(f"{liberty} states no reference clock arrival in its comment")
     return found.group(1), found.group(2)
@@ -244,64 +304,92 @@ def pin_capacitances(liberty):
             re.findall(r'pin\("([^"]+)"\) \{\s*direction : \w+;\s*capacitance : ([0-9.eE+-]+);', text)}
 
 
+def worst(slacks, ports, index):
+    values = [slacks[name][index] for name in ports if slacks.get(name, (None, None))[index] is not None]
+    return min(values) if values else None
+
+
 def check_timing(args, build):
     rows = []
-    for corner in args.corners:
-        liberty = os.path.join(args.views, f"dbf_{corner}.lib")
-        hold_view = os.path.join(args.views, f"dbf_{corner}_min.lib")
-        spef = os.path.join(args.spef_dir, f"{corner}.spef")
-        for path in (liberty, hold_view, spef):
-            if not os.path.isfile(path):
-                stop(f"missing {path}")
-        early, late = reference_arrival(liberty)
-        capacitances = pin_capacitances(liberty)
-        flat = run_session(corner, "flat", {"VIEWS_ODB": args.odb, "VIEWS_SPEF": spef, "VIEWS_SDC": args.sdc},
-                           build, args.threads)
-        standin = run_session(corner, "standin", {
-            "VIEWS_LEF": os.path.join(args.views, "dbf.lef"), "VIEWS_LIB": liberty, "VIEWS_LIB_MIN": hold_view,
-            "VIEWS_STANDIN": STANDIN, "VIEWS_EARLY": early, "VIEWS_LATE": late, "VIEWS_SDC": args.sdc},
-            build, args.threads)
+    for mode, view in MODES.items():
+        sdc = os.path.join(args.views, f"{args.revision}_{mode}.sdc")
+        for corner in [corner for corner in args.corners if corner in view["corners"]]:
+            liberty = os.path.join(args.views, f"{view['prefix']}_{corner}.lib")
+            hold_view = os.path.join(args.views, f"{view['prefix']}_{corner}_min.lib")
+            spef = os.path.join(args.spef_dir, f"{corner}.spef")
+            if not os.path.isfile(spef):
+                stop(f"missing {spef}")
+            early, late = reference_arrival(liberty)
+            capacitances = pin_capacitances(liberty)
+            common = {"VIEWS_DIR": args.views, "VIEWS_SDC": sdc}
+            flat = run_session("flat", mode, corner, dict(common, VIEWS_ODB=args.odb, VIEWS_SPEF=spef),
+                               build, args.threads)
+            netlist = run_session("netlist", mode, corner, dict(common, VIEWS_NETLIST=args.netlist, VIEWS_SPEF=spef),
+                                  build, args.threads)
+            standin = run_session("standin", mode, corner, dict(
+                common, VIEWS_LEF=os.path.join(args.views, "dbf.lef"), VIEWS_LIB=liberty, VIEWS_LIB_MIN=hold_view,
+                VIEWS_STANDIN=STANDIN, VIEWS_EARLY=early, VIEWS_LATE=late), build, args.threads)
 
-        for group, direction, pattern in GROUPS:
-            ports = sorted(name for name in flat if pattern.match(name))
-            if not ports:
-                stop(f"the flat block has no ports in group {group}")
-            for index, check in enumerate(("setup", "hold")):
-                timed = [name for name in ports if flat[name][index] is not None]
-                missing = [name for name in timed if standin.get(name, (None, None))[index] is None]
-                if missing:
-                    fail(f"{corner} {check}: {len(missing)} {group} ports have no {check} timing through the views, "
-                         f"first {missing[0]}")
-                if not timed:
-                    continue
-                flat_worst = min(flat[name][index] for name in timed)
-                values = [standin[name][index] for name in timed if name not in missing]
-                if not values:
-                    continue
-                standin_worst = min(values)
-                difference = (standin_worst - flat_worst) * 1000.0
-                verdict = "ok" if abs(difference) <= args.margin_ps else "FAIL"
-                rows.append((corner, group, check, flat_worst, standin_worst, difference, verdict))
-                if verdict != "ok":
-                    note = ""
-                    if direction == "input":
-                        largest = max(capacitances.get(name, 0.0) for name in timed) * 1000.0
-                        note = f"; largest pin capacitance in the group {largest:.0f} fF"
-                    fail(f"{corner} {check} {group}: the views give {standin_worst:.3f} ns against the flat block's "
-                         f"{flat_worst:.3f} ns ({difference:+.1f} ps, margin {args.margin_ps:.0f} ps{note})")
+            for group, direction, pattern in view["groups"]:
+                ports = sorted(name for name in flat if pattern.match(name))
+                if not ports:
+                    stop(f"the flat block has no ports in group {group}")
+                for index, check in enumerate(("setup", "hold")):
+                    timed = [name for name in ports if flat[name][index] is not None]
+                    if not timed:
+                        continue
+                    flat_worst = worst(flat, timed, index)
+                    found = {}
+                    for side, slacks in (("netlist", netlist), ("views", standin)):
+                        missing = [name for name in timed if slacks.get(name, (None, None))[index] is None]
+                        if missing:
+                            fail(f"{mode} {corner} {check}: {len(missing)} {group} ports have no {check} timing "
+                                 f"through the {side}, first {missing[0]}")
+                        found[side] = worst(slacks, timed, index)
+                    differences = {side: None if value is None else (value - flat_worst) * 1000.0
+                                   for side, value in found.items()}
+                    verdict = "ok"
+                    for side, difference in differences.items():
+                        if difference is None or abs(difference) <= args.margin_ps:
+                            continue
+                        verdict = "FAIL"
+                        note = ""
+                        if side == "views" and direction == "input":
+                            largest = max(capacitances.get(name, 0.0) for name in timed) * 1000.0
+                            note = f"; largest pin capacitance in the group {largest:.0f} fF"
+                        verb = "gives" if side == "netlist" else "give"
+                        fail(f"{mode} {corner} {check} {group}: the {side} {verb} {found[side]:.3f} ns against the "
+                             f"flat block's {flat_worst:.3f} ns ({difference:+.1f} ps, margin {args.margin_ps:.0f} ps"
+                             f"{note})")
+                    rows.append((mode, corner, group, check, flat_worst, found["netlist"], found["views"],
+                                 differences["netlist"], differences["views"], verdict))
 
-    print(f"  {'corner':<6} {'ports':<11} {'check':<5} {'flat ns':>8} {'views ns':>9} {'diff ps':>8}")
-    for corner, group, check, flat_worst, standin_worst, difference, verdict in rows:
-        print(f"  {corner:<6} {group:<11} {check:<5} {flat_worst:8.3f} {standin_worst:9.3f} {difference:8.1f}  {verdict}")
+    def number(value, width, digits):
+        return f"{value:{width}.{digits}f}" if value is not None else f"{'-':>{width}}"
+
+    print(f"  {'mode':<5} {'corner':<6} {'ports':<11} {'check':<5} {'flat ns':>8} {'netlist':>8} {'diff ps':>8} "
+          f"{'views ns':>9} {'diff ps':>8}")
+    for mode, corner, group, check, flat_worst, netlist_worst, views_worst, netlist_diff, views_diff, verdict in rows:
+        print(f"  {mode:<5} {corner:<6} {group:<11} {check:<5} {flat_worst:8.3f} {number(netlist_worst, 8, 3)} "
+              f"{number(netlist_diff, 8, 1)} {number(views_worst, 9, 3)} {number(views_diff, 8, 1)}  {verdict}")
+
+
+def expected_views(revision):
+    names = ["dbf.lef", "dbf_scan.def", f"{revision}_func.sdc", f"{revision}_shift.sdc"]
+    for view in MODES.values():
+        for corner in view["corners"]:
+            names += [f"{view['prefix']}_{corner}.lib", f"{view['prefix']}_{corner}_min.lib"]
+    return names
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder with dbf.lef, dbf_<corner>.lib and dbf_<corner>_min.lib")
+    parser.add_argument("--views", required=True, help="folder with dbf.lef, the Liberty views of each mode and the view SDCs")
     parser.add_argument("--odb", required=True, help="routed database of the run")
     parser.add_argument("--gds", required=True, help="GDS of the run")
+    parser.add_argument("--netlist", required=True, help="netlist of the run, read in plain sta with the view SDCs")
     parser.add_argument("--spef-dir", required=True, help="folder with <corner>.spef")
-    parser.add_argument("--sdc", required=True, help="the revision's functional SDC")
+    parser.add_argument("--revision", default="dbf", help="the views' SDCs are REVISION_func.sdc and REVISION_shift.sdc")
     parser.add_argument("--build", required=True, help="folder for the sessions' reports and logs")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--margin-ps", type=float, default=MARGIN_PS)
@@ -309,27 +397,42 @@ def main():
     args = parser.parse_args()
     args.corners = args.corners.split(",")
 
-    if shutil.which("openroad") is None:
-        stop("openroad is not installed")
+    for tool in ("openroad", "sta"):
+        if shutil.which(tool) is None:
+            stop(f"{tool} is not installed")
     if not os.environ.get("PDK_ROOT"):
         stop("PDK_ROOT is not set")
-    for path in (os.path.join(args.views, "dbf.lef"), args.odb, args.gds, args.sdc, STANDIN):
+    for path in (os.path.join(args.views, "dbf.lef"), args.odb, args.gds, STANDIN):
         if not os.path.isfile(path):
             stop(f"missing {path}")
-    args.views, args.odb, args.gds, args.spef_dir, args.sdc = (
-        os.path.abspath(path) for path in (args.views, args.odb, args.gds, args.spef_dir, args.sdc))
+    args.views, args.odb, args.gds, args.netlist, args.spef_dir = (
+        os.path.abspath(path) for path in (args.views, args.odb, args.gds, args.netlist, args.spef_dir))
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
 
     check_pins(os.path.join(args.views, "dbf.lef"), args.gds)
+
+    before = len(failures)
+    missing = [name for name in expected_views(args.revision) if not os.path.isfile(os.path.join(args.views, name))]
+    for name in missing:
+        fail(f"missing view {name} in {args.views}")
+    for mode in MODES:
+        path = os.path.join(args.views, f"{args.revision}_{mode}.sdc")
+        if os.path.isfile(path):
+            check_sdc(path, args.views)
+    if len(failures) > before:
+        stop(f"the views of {args.views} are incomplete or name files outside, so their timing is not checked")
+    if not os.path.isfile(args.netlist):
+        stop(f"missing {args.netlist}")
     check_timing(args, build)
 
     if failures:
         count = f"{len(failures)} problem" + ("s" if len(failures) > 1 else "")
         print(f"check_views: FAIL {count} in the views of {args.views}")
         sys.exit(1)
-    print(f"check_views: PASS {args.views}: pins match the GDS, and port slacks through the views lie within "
-          f"{args.margin_ps:.0f} ps of the flat block's at {', '.join(args.corners)}")
+    print(f"check_views: PASS {args.views}: pins match the GDS, the SDCs stand alone, and port slacks through "
+          f"the netlist and the Liberty lie within {args.margin_ps:.0f} ps of the flat block's in "
+          f"{' and '.join(MODES)} mode at {', '.join(args.corners)}")
 
 
 if __name__ == "__main__":

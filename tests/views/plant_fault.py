@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: dbf's LEF with one pin moved, or its Liberty with one arc removed, for the views check."""
+"""Deliberate test bug for the views check: dbf's LEF with one pin moved, a Liberty view with one arc removed,
+a view missing, or a view SDC that sources the sign-off procedure."""
 
 import argparse
 import glob
@@ -11,7 +12,9 @@ import sys
 
 def copy_views(source, target):
     os.makedirs(target, exist_ok=True)
-    files = [os.path.join(source, "dbf.lef")] + sorted(glob.glob(os.path.join(source, "dbf_*.lib")))
+    files = [os.path.join(source, "dbf.lef")] + sorted(
+        glob.glob(os.path.join(source, "dbf_*.lib")) + glob.glob(os.path.join(source, "*.sdc"))
+        + glob.glob(os.path.join(source, "*.def")))
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"plant_fault: no {path}")
@@ -56,6 +59,26 @@ def drop_arc(liberty, pin, timing_type):
     print(f"plant_fault: removed the {timing_type} arc of {pin} from {liberty}")
 
 
+def drop_view(folder, name):
+    path = os.path.join(folder, name)
+    if not os.path.isfile(path):
+        sys.exit(f"plant_fault: no {path}")
+    os.remove(path)
+    print(f"plant_fault: removed {path}")
+
+
+def source_outside(folder):
+    found = sorted(glob.glob(os.path.join(folder, "*_func.sdc")))
+    if len(found) != 1:
+        sys.exit(f"plant_fault: {len(found)} functional SDCs in {folder}, one expected")
+    with open(found[0]) as handle:
+        lines = handle.readlines()
+    lines.insert(1, "source /opt/signoff/sdc.tcl\n")
+    with open(found[0], "w") as handle:
+        handle.writelines(lines)
+    print(f"plant_fault: {found[0]} sources /opt/signoff/sdc.tcl")
+
+
 def closing_brace(text, opening):
     depth = 0
     for index in range(opening, len(text)):
@@ -70,18 +93,23 @@ def closing_brace(text, opening):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["moved-pin", "dropped-arc"])
-    parser.add_argument("source", help="views folder with dbf.lef and dbf_<corner>.lib")
+    parser.add_argument("fault", choices=["moved-pin", "dropped-arc", "dropped-view", "outside-source"])
+    parser.add_argument("source", help="views folder with dbf.lef, the Liberty views and the view SDCs")
     parser.add_argument("target", help="folder for the damaged copy; the source itself damages it in place")
     parser.add_argument("--pin", default="elem_data[5]")
-    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--view", default="dbf_slow", help="Liberty view that loses an arc, without .lib")
+    parser.add_argument("--missing", default="dbf_shift_fast.lib", help="view removed by dropped-view")
     args = parser.parse_args()
 
     copy_views(args.source, args.target)
     if args.fault == "moved-pin":
         move_pin(os.path.join(args.target, "dbf.lef"), args.pin, 10.0)
+    elif args.fault == "dropped-arc":
+        drop_arc(os.path.join(args.target, f"{args.view}.lib"), args.pin, "setup_rising")
+    elif args.fault == "dropped-view":
+        drop_view(args.target, args.missing)
     else:
-        drop_arc(os.path.join(args.target, f"dbf_{args.corner}.lib"), args.pin, "setup_rising")
+        source_outside(args.target)
 
 
 if __name__ == "__main__":
