@@ -269,10 +269,24 @@ export ECO_LIMIT_PCT
 ECO_THREADS = 4
 eco eco-equiv: FLOW_THREADS = $(ECO_THREADS)
 
+# A run whose inputs have the same content as when it was made is kept.
+ECO_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/spef/slow.spef \
+	$(BASE_RESULTS)/spef/fast.spef eco/dbf_eco.tcl $(ECO_SDC) flow/config.mk
+ECO_STAMP = $(RESULTS)/eco_inputs.sha1
 eco:
 	@test -n "$(BASE)" -a "$(BASE)" != "$(RUN)" || { echo "eco: give BASE=<base run> and a RUN of its own" >&2; exit 1; }
 	@test -f $(BASE_RESULTS)/6_final.odb -a -f $(BASE_RESULTS)/spef/slow.spef -a -f $(BASE_RESULTS)/spef/fast.spef || \
 	  { echo "eco: make finish spef RUN=$(BASE) first" >&2; exit 1; }
+	@stamp=$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40); \
+	if test -f $(RESULTS)/6_final.gds && test "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$stamp"; then \
+	  echo "eco: $(RUN) is up to date with the content of its inputs"; \
+	else \
+	  $(MAKE) --no-print-directory eco-run BASE=$(BASE) RUN=$(RUN) && echo $$stamp > $(ECO_STAMP); \
+	fi
+
+.PHONY: eco-run
+eco-run: FLOW_THREADS = $(ECO_THREADS)
+eco-run:
 	rm -rf $(RESULTS) $(REPORTS)
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_route.odb

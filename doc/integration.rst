@@ -14,39 +14,56 @@ and ``make views RUN=<run> REVISION=dbf_eco`` those of revision B under ``build/
 needs the run's final database, GDS and netlist, and the parasitics that ``make spef RUN=<run>``
 extracts at each corner.
 
-========================= ===================================================================
-File                      Contents
-========================= ===================================================================
-``dbf.lef``               Abstract with the signal pins, obstructions over the whole outline on
-                          Metal1 to Metal5 and TopMetal1, and the supply pins on TopMetal1
-``dbf_<corner>.lib``      Timing model in functional mode at the slow, typ and fast corners
-``dbf_<corner>_min.lib``  Hold view of the same model, read with ``read_liberty -min``
-``dbf_scan.def``          The six scan chains in order, traced on the routed database
-``<revision>_func.sdc``,  The revision's constraints for functional and shift mode
+============================ ===================================================================
+File                         Contents
+============================ ===================================================================
+``dbf.lef``                  Abstract with the signal pins, obstructions over the whole outline on
+                             Metal1 to Metal5 and TopMetal1, and the supply pins on TopMetal1
+``dbf_<corner>.lib``         Timing model in functional mode at the slow, typ and fast corners
+``dbf_shift_<corner>.lib``   Timing model in scan shift mode at the slow and fast corners
+``*_min.lib``                Hold view of each model, read with ``read_liberty -min``
+``dbf_scan.def``             The six scan chains in order, traced on the routed database
+``<revision>_func.sdc``,     The revision's constraints for functional and shift mode, standing alone
 ``<revision>_shift.sdc``
-``dbf.v``                 The final netlist with scan
-``dbf.gds``               The routed block with the kit's cells and SRAMs
-``dbf_<corner>.spef``     Parasitics of the routed block at each corner
-========================= ===================================================================
+``dbf.v``                    The final netlist with scan
+``dbf.gds``                  The routed block with the kit's cells and SRAMs
+``dbf_<corner>.spef``        Parasitics of the routed block at each corner
+============================ ===================================================================
+
+The view SDCs are the project's constraints with the port budgets' reference resolved. The
+project's own constraints take every port delay from the register nearest the clock tree's mean
+arrival, found by a procedure of the sign-off command. ``make views`` picks that register for the
+revision and mode on the routed block with all three corners' parasitics loaded, names its clock
+pin in ``-reference_pin`` and leaves out every reference to the sign-off command, so that any STA
+reads the view SDC with the netlist, the kit's Liberty and the SPEF alone. The first lines of each
+view SDC name the run that gave it. In functional mode the view holds ``scan_en`` low, while the
+flow's own constraints leave it free for hold repair.
 
 Each Liberty model is written in an OpenROAD session of its own with only that corner's libraries
 loaded, because with several corners loaded the fast model took the slow corner's clock-to-output
-times. The model is made from the mode's SDC without its driving cell and loads, which the top
+times. The model is made from the mode's view SDC without its driving cell and loads, which the top
 level supplies, and the inputs keep the edges that the sign-off drivers give them. It carries each
 clock-to-output arc at its latest arrival only, which would let hold at the outputs pass by the
 spread of the launching clocks, so the ``_min`` copy moves each of those arcs down to the earliest
-arrival. Neither view carries an OCV derate, and the top level applies its own. The comment of each
+arrival. No view carries an OCV derate, and the top level applies its own. The comment of each
 Liberty file gives the early and late clock arrival at the block's reference register, which the
 port budgets below count from. The command also prints the size and SHA-256 digest of the GDS,
 netlist and SPEF files.
 
 ``make check-views`` holds the views of a revision to the routed block. It compares the LEF's
-outline, obstructions and pins with the GDS, every signal pin by its label, layer and rectangle. It
-then times a stand-in top that instantiates the
-block from its LEF and Liberty and applies the block's port constraints, moved by the reference
-arrival, and compares the worst setup and hold slack of each port group at each corner with that
-of the flat routed block with its SPEF. A difference over 20 ps fails.
-``make check-views-selftest`` plants a moved pin and a dropped timing arc, and each must fail.
+outline, obstructions and pins with the GDS, every signal pin by its label, layer and rectangle,
+checks that each expected view file is there and that no view SDC names a file outside the views
+folder, and then times every port group in both modes at each corner three ways: the flat routed
+block with its SPEF, the view netlist with the SPEF in a plain ``sta`` session, and a stand-in top
+that instantiates the block from its LEF and Liberty. None of these sessions loads anything of the
+sign-off command. A difference over 20 ps from the flat block fails. ``make check-views-selftest``
+plants a moved pin, a dropped functional arc, a dropped shift arc, a missing view and a view SDC
+that sources the sign-off procedure, and each must fail.
+
+The view netlist leaves out the antenna diodes, which the final netlist of the flow drops as
+physical cells while the SPEF keeps their pins. A top-level STA that reads both warns about each
+diode pin and leaves out its load, which put ``scan_out`` setup 9.8 ps on the optimistic side in
+the views check.
 
 Outline and pins
 ----------------
