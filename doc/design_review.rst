@@ -285,6 +285,104 @@ Tie cells and the weight read
      - Open. A power item after release, with no RTL change before it.
      - None. Listed in the README and the integration notes
 
+Release 1.0.1
+-------------
+
+A clean-checkout ``make signoff`` of release 1.0 (run ``r1``, outside the repository) gave a third
+layout from one flow and failed electrical, rebuilt, faults and record. A reading of what landed, as
+an integrator would make it, added the view and DRC findings. Each row was fixed at its cause and
+is covered by the two clean-checkout rebuilds of release 1.0.1, ``rel`` in two checkouts (the record
+of release 1.0.1 in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - Global route read setup +0.011 ns, and the routed database's extracted parasitics then read
+       -1.674 ns on 95 endpoints, which took three repair rounds of about 72 minutes each. On
+       ``f4``'s global route the worst lane path read +0.360 ns with the platform's wire
+       parasitics, -0.350 ns with fitted ones, and -0.937 ns extracted. The platform gives Metal5
+       half its extracted capacitance (0.086 against 0.184 fF/um) and Metal2 to Metal5 up to six
+       times their resistance, with vias at a tenth. An ``inv_1`` driving 216 fF looked like one
+       driving 122 fF, so repair left it.
+     - high
+     - Placement and global route use per-layer resistance and capacitance fitted to the routed
+       block's extraction (``scripts/fit_layer_rc.py``, which writes ``flow/layer_rc.tcl`` from
+       run ``f4``), with the slow and fast corners' capacitance scaled as the extraction does.
+       Repair before routing keeps 0.1 ns of setup margin for what global route cannot see.
+     - @@Q1@@
+   * - Q2
+     - Bank 1A's write enable reached its pin with a 0.79 ns slew at the slow corner (limit
+       0.595 ns). Synthesis had merged the equal write-enable and request registers of the four
+       bank pairs (41 flops), so one register drove pins of two pairs 418 um apart.
+     - high
+     - Synthesis keeps every register of each bank pair (``flow/synth_keep.tcl``), so that each
+       pair's pin registers stand in its own channel.
+     - @@Q2@@
+   * - Q3
+     - C0's data output 17 drove 64.07 fF (limit 64 fF). Its capture register stood about 200 um
+       into the solver, behind two wire buffers.
+     - high
+     - The floorplan places every cell on a net of one C memory's pins in the rows below the
+       memory at its pin's x, capture registers first.
+     - @@Q3@@
+   * - Q4
+     - The third repair round of ``r1`` started from -0.884 ns on scan-enable pins, which neither
+       mode times at the functional period: functional mode holds ``scan_en`` low, and shift mode
+       times it at 20 ns.
+     - medium
+     - The flow leaves ``scan_en`` free for hold repair and sets its setup paths false in its own
+       constraints only (the ``DBF_SCAN_FREE`` branch). Sign-off's shift mode times them.
+     - @@Q4@@
+   * - Q5
+     - One flow gave three layouts (``f3ru``, ``f4rrr``, ``r1rrr``). Rounds had been run by hand at
+       other thread counts, and two clean checkouts at six threads placed every cell differently:
+       global placement's initial solve sums in parallel in a varying order. The GDS also carries
+       the time of writing.
+     - high
+     - ``FLOW_THREADS`` is fixed at six, global placement runs on one thread, the GDS header dates
+       are cleared, and ``make signoff`` runs every round.
+     - @@Q5@@
+   * - Q6
+     - The view SDCs sourced the sign-off command's Tcl file and took every port budget from one of
+       its procedures, so an integrator's STA could read neither.
+     - high
+     - ``make views`` writes stand-alone view SDCs with the reference register resolved for the
+       revision and mode. The views check loads nothing of the sign-off command and fails on a
+       view SDC that names a file outside the views.
+     - ``make check-views`` on both revisions of the rebuild. The self-test's planted SDC that
+       sources the sign-off procedure fails
+   * - Q7
+     - The views carried functional mode only, while the top level times scan shift too.
+     - medium
+     - Shift-mode Liberty at the slow and fast corners, compared by the views check with the flat
+       block in shift mode.
+     - ``make check-views`` on both revisions, and the self-test's dropped shift arc and missing
+       shift view, which fail
+   * - Q8
+     - Revision B's beam outputs held +0.022 ns at the slow corner. The ECO moved the port flops
+       and port buffers to the window but left the base's repeaters on the way to the old east
+       pins, so each path ran about 800 um east and back (2 mm of wire, a ``sdfrbpq_1`` driving
+       258 fF).
+     - medium
+     - The ECO moves each repeater between a port flop and its port buffer onto the line between
+       them, with the antenna diodes of those nets.
+     - @@Q8@@
+   * - Q9
+     - The README listed the kit's extra DRC rules as not run, while whole runs without
+       ``--release`` had applied them, and metal density was not addressed.
+     - low
+     - The release record gives, for each released GDS, the rule sets that its whole run applied
+       and their result. Metal density is checked after fill at the top level, and the integration
+       notes give the block's own density per layer as the top's input.
+     - @@Q9@@
+
 Change to two lanes
 -------------------
 
