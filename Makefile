@@ -114,6 +114,8 @@ power-sources:
 # REPAIR_SOURCE=m4. It reads the parasitics that make spef extracted from the source run. Each
 # round is a run of its own, since a second round in one session lost its global routes.
 REPAIR_SOURCE ?= $(patsubst %r,%,$(RUN))
+ROUTE_REPAIR_STEPS ?= full
+export ROUTE_REPAIR_STEPS
 SOURCE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dbf/$(REPAIR_SOURCE)
 route-repair:
 	@test -f $(SOURCE_RESULTS)/6_final.odb -a -f $(SOURCE_RESULTS)/spef/slow.spef || \
@@ -149,12 +151,13 @@ density:
 include scripts/views.mk
 
 # Everything from a clean checkout: the base to GDS with up to three rounds of repair on the routed
-# database (a round that finds nothing to repair keeps the database), then revision B's ECO on it,
+# database (a round that finds nothing to repair keeps the database) and a last stage that buffers
+# load pins left over their slew limit (run $(RUN)f), then revision B's ECO on it,
 # the views of both, and sign-off and the project's own checks on both. Each round times its
 # database with the parasitics extracted from the one before. Every step runs, each step's result
 # goes into $(SIGNOFF_STEPS_FILE), and the target fails if any failed.
 signoff: RUN = rel
-FINAL_RUN ?= $(RUN)rrr
+FINAL_RUN ?= $(RUN)f
 ECO_RUN ?= $(RUN)e
 SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
 SIGNOFF_STEPS_FILE = build/flow/signoff_$(RUN)_steps.txt
@@ -166,7 +169,8 @@ signoff:
 	$(MAKE) --no-print-directory finish spef RUN=$(RUN)
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)r REPAIR_SOURCE=$(RUN)
 	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)rr REPAIR_SOURCE=$(RUN)r
-	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)rr
+	$(MAKE) --no-print-directory route-repair spef RUN=$(RUN)rrr REPAIR_SOURCE=$(RUN)rr
+	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)rrr ROUTE_REPAIR_STEPS=pins
 	$(MAKE) --no-print-directory signoff-steps RUN=$(RUN)
 
 # The steps after the base's layout, on its final run: make signoff-steps RUN=rel

@@ -4,6 +4,13 @@ load_design 5_route.odb 5_route.sdc
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/clock_balance.tcl
 source $flow_dir/size_up_paths.tcl
+source $flow_dir/pin_buffers.tcl
+
+# A full round repairs design rules and timing. The last stage, ROUTE_REPAIR_STEPS=pins, only
+# buffers the load pins that are left over their slew limit.
+if {![info exists ::env(ROUTE_REPAIR_STEPS)]} {
+  set ::env(ROUTE_REPAIR_STEPS) full
+}
 
 # Port budgets count from the tree's mean arrival, as after the clock tree.
 set ::clock_tree_built 1
@@ -88,26 +95,30 @@ report_worst_slack -min -digits 3
 # placement estimate that the tree was balanced with, so early leaves are delayed once more. A
 # sg13g2_buf_4 on a leaf adds about 0.17 ns there, and 0.15 ns is counted for it.
 global_route -start_incremental
-delay_early_leaves 0.45 0.15 3
+if {$::env(ROUTE_REPAIR_STEPS) eq "pins"} {
+  buffer_slow_loads
+} else {
+  delay_early_leaves 0.45 0.15 3
 
-# Repair
-# Buffer removal is off. The global router keeps no route for a net that has a detailed wire, and
-# when repair removed a buffer whose two pins lay in different gcells, merging the two empty routes
-# stopped the round (GRT-0703, run t3rr).
-set ::env(SKIP_BUFFER_REMOVAL) 1
+  # Repair
+  # Buffer removal is off. The global router keeps no route for a net that has a detailed wire, and
+  # when repair removed a buffer whose two pins lay in different gcells, merging the two empty routes
+  # stopped the round (GRT-0703, run t3rr).
+  set ::env(SKIP_BUFFER_REMOVAL) 1
 
-# The platform holds sizing to the cell's own footprint, which left the reset tree's chains of
-# sg13g2_buf_1 as they were on f3r (recovery -0.363 ns). Here cells may grow, since every net whose
-# pins moved in legalization is routed again below.
-set ::env(MATCH_CELL_FOOTPRINT) 0
+  # The platform holds sizing to the cell's own footprint, which left the reset tree's chains of
+  # sg13g2_buf_1 as they were on f3r (recovery -0.363 ns). Here cells may grow, since every net whose
+  # pins moved in legalization is routed again below.
+  set ::env(MATCH_CELL_FOOTPRINT) 0
 
-# No pin swaps: on f3rt a swap closed a lane path in repair's view (+0.009 ns), and the path read
-# -0.040 ns at sign-off once the swapped nets were routed again.
-set ::env(SKIP_PIN_SWAP) 1
-repair_design_helper
-repair_timing_helper -setup
-size_up_paths 0.2
-repair_timing_helper -hold
+  # No pin swaps: on f3rt a swap closed a lane path in repair's view (+0.009 ns), and the path read
+  # -0.040 ns at sign-off once the swapped nets were routed again.
+  set ::env(SKIP_PIN_SWAP) 1
+  repair_design_helper
+  repair_timing_helper -setup
+  size_up_paths 0.2
+  repair_timing_helper -hold
+}
 detailed_placement
 global_route -end_incremental -allow_congestion
 report_worst_slack -max -digits 3
