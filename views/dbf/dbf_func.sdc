@@ -1,14 +1,12 @@
 # Aweigh-DBF, functional mode
-source /opt/signoff/sdc.tcl
+# View of run relf, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_func.sdc
 
 # clk at 140 MHz
 set period 7.142
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks clk]
-}
+set_propagated_clock [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -17,12 +15,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Functional operation holds scan_mode and scan_en low. The flow leaves scan_en free
-# (DBF_SCAN_FREE), so that placement and the tree's repair also fix hold on the shift paths.
+# Functional operation holds scan_mode and scan_en low.
 set_case_analysis 0 [get_ports scan_mode]
-if {![info exists ::env(DBF_SCAN_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -30,7 +25,8 @@ set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port delays count from the tree's mean arrival at the registers.
-set outside [at_mean_arrival clk]
+# Run relf's register nearest that mean at every corner
+set outside [list -clock clk -reference_pin [get_pins {u_lane_0.hold[57]$_DFFE_PN0P_/CLK}]]
 
 # Element input, west edge
 set elem_in [get_ports {elem_valid elem_cfg elem_data[*]}]

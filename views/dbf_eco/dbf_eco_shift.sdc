@@ -1,14 +1,12 @@
 # Aweigh-DBF revision B, scan shift mode
-source /opt/signoff/sdc.tcl
+# View of run rele, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_eco_shift.sdc
 
 # clk at the 50 MHz shift rate
 set period 20.0
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks clk]
-}
+set_propagated_clock [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -28,7 +26,8 @@ set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port delays count from the tree's mean arrival at the registers.
-set outside [at_mean_arrival clk]
+# Run rele's register nearest that mean at every corner
+set outside [list -clock clk -reference_pin [get_pins {u_lane_0.hold[57]$_DFFE_PN0P_/CLK}]]
 
 # Element input, west edge, 3.57 ns in revision B
 set elem_in [get_ports {elem_valid elem_cfg elem_data[*]}]
