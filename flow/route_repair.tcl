@@ -6,8 +6,9 @@ source $flow_dir/clock_balance.tcl
 source $flow_dir/size_up_paths.tcl
 source $flow_dir/pin_buffers.tcl
 
-# A full round repairs design rules and timing. The last stage, ROUTE_REPAIR_STEPS=pins, only
-# buffers the load pins that are left over their slew limit.
+# A full round repairs design rules and timing. ROUTE_REPAIR_STEPS=pins only buffers the load pins
+# that are left over their slew limit, and ROUTE_REPAIR_STEPS=scan only repairs the scan enable
+# tree against the shift mode's budget.
 if {![info exists ::env(ROUTE_REPAIR_STEPS)]} {
   set ::env(ROUTE_REPAIR_STEPS) full
 }
@@ -16,6 +17,14 @@ if {![info exists ::env(ROUTE_REPAIR_STEPS)]} {
 set ::clock_tree_built 1
 read_sdc $::env(DBF_SDC)
 set_propagated_clock [all_clocks]
+
+# The scan stage gives scan_en the shift mode's budget, which the flow's own constraints leave out:
+# two functional periods less the port delay (11.4 ns) against the shift mode's 20 ns less 8 ns.
+if {$::env(ROUTE_REPAIR_STEPS) eq "scan"} {
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+}
 
 # Pins and positions of every net
 proc changed_nets {before} {
@@ -97,6 +106,12 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 if {$::env(ROUTE_REPAIR_STEPS) eq "pins"} {
   buffer_slow_loads
+} elseif {$::env(ROUTE_REPAIR_STEPS) eq "scan"} {
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  set ::env(MATCH_CELL_FOOTPRINT) 0
+  set ::env(SKIP_PIN_SWAP) 1
+  repair_timing_helper -setup
+  repair_timing_helper -hold
 } else {
   delay_early_leaves 0.45 0.15 3
 
