@@ -28,7 +28,7 @@ openroad = PLACED_DB=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) \
 	RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(basename $(notdir $(2)))
 
 .PHONY: all synth floorplan place cts ci-flow early check-floorplan net-detours revision-sta image signoff ci ci-signoff clean-run
-.PHONY: density route finish gds spef views area-classes power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
+.PHONY: power-table density route finish gds spef views area-classes power-sources route-repair route-repair-stage signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan
 
 all: place
 
@@ -142,6 +142,10 @@ spef:
 AREA_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).odb)
 area-classes:
 	AREA_STAGES="$(AREA_STAGES)" $(call openroad,flow/area_classes.tcl,$(RESULTS)/1_synth.odb)
+
+# Power of a signed-off run by class and by unit, from sign-off's per-instance power
+power-table:
+	$(PYTHON_EXE) scripts/power_table.py build/flow/signoff_$(RUN) $(RESULTS)/6_final.v | tee $(REPORTS)/power_table.txt
 
 # Metal density per layer of a run's GDS, the top level's input for its fill
 density:
