@@ -370,10 +370,15 @@ foreach inst [lsort -unique $free_cells] {
 }
 utl::info FLW 971 "ECO: repair may change $free_net_count nets and $free_cell_count cells."
 
-# Sizing and pin swaps only. On the two-lane base t3q, rebuffering built its trees from global
-# routes that missed pins of nets the base's own repair had made, and stopped (RSZ-0074).
+# Sizing only. On the two-lane base t3q, rebuffering built its trees from global routes that
+# missed pins of nets the base's own repair had made, and stopped (RSZ-0074). Sizes may leave the
+# cell's footprint, which the platform holds them to: on rels that left an nand2b_1 driving eight
+# loads on beam_ready's path, which then missed setup by 0.026 ns. Pin swaps are off, as in route
+# repair, because a swap did not survive rerouting.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set ::env(SKIP_PIN_SWAP) 1
 repair_design_helper
-repair_timing_helper -setup -sequence "sizeup,swap"
+repair_timing_helper -setup -sequence "sizeup"
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
