@@ -1,20 +1,20 @@
 name,figure,value
 dbf,bench_block_cycles,6221
 dbf,bench_solver_cycles,954
-dbf,cell_area_um2,993901
+dbf,cell_area_um2,992753
 dbf,core_area_um2,3.35227e+06
 dbf,die_area_um2,3.45984e+06
 dbf,die_aspect_ratio,1.6002
-dbf,excepted_endpoints,12212
+dbf,excepted_endpoints,12214
 dbf,exceptions,7
-dbf,hold_slack_ns,0.050583
+dbf,hold_slack_ns,0.047082
 dbf,max_delays_ns,27.142
 dbf,period_ns,7.142
-dbf,power_mw,80.7813
-dbf,setup_slack_ns,0.217247
-dbf,synth_cells,106244
-dbf,timed_endpoints,44924
-dbf,wire_length_um,4.1731e+06
+dbf,power_mw,80.4421
+dbf,setup_slack_ns,0.211522
+dbf,synth_cells,106621
+dbf,timed_endpoints,45171
+dbf,wire_length_um,4.06722e+06
 dbf_eco,bench_block_cycles,6221
 dbf_eco,bench_solver_cycles,954
 dbf_eco,cell_area_um2,993907

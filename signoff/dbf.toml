@@ -77,7 +77,7 @@ name = "moved_view_pin"
 build = "python3 tests/views/plant_fault.py moved-pin views/dbf views/dbf"
 command = "make check-views RUN=$run VIEWS=views/dbf"
 says = "FAIL pin elem_data[5] on Metal3: LEF"
-needs = ["build/flow/results/ihp-sg13g2/dbf/$run/6_final.odb", "build/flow/results/ihp-sg13g2/dbf/$run/6_final.gds", "build/flow/results/ihp-sg13g2/dbf/$run/spef/slow.spef", "build/flow/results/ihp-sg13g2/dbf/$run/spef/typ.spef", "build/flow/results/ihp-sg13g2/dbf/$run/spef/fast.spef"]
+needs = ["build/flow/results/ihp-sg13g2/dbf/$run/6_final.odb", "build/flow/results/ihp-sg13g2/dbf/$run/6_final.gds", "build/flow/results/ihp-sg13g2/dbf/$run/6_final.v", "build/flow/results/ihp-sg13g2/dbf/$run/spef/slow.spef", "build/flow/results/ihp-sg13g2/dbf/$run/spef/typ.spef", "build/flow/results/ihp-sg13g2/dbf/$run/spef/fast.spef"]
 
 # Supply feed points
 # The top level's TopMetal2 straps cross the block's TopMetal1 pins: each supply every 200 um,
