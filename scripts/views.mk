@@ -32,27 +32,34 @@ views:
 	    VIEWS_WORK=$(VIEWS_WORK) $(call views_session,flow/write_liberty.tcl,write_liberty_$${mode}_$${corner}_$$step); \
 	done; done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/dbf.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dbf.v
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEW_NETLIST=$(VIEWS)/dbf.v \
+	  $(call views_session,flow/write_view_netlist.tcl,write_view_netlist)
 	for corner in $(VIEW_CORNERS); do cp $(PARASITICS)/$$corner.spef $(VIEWS)/dbf_$$corner.spef; done
 	$(PYTHON_EXE) scripts/view_digests.py $(VIEWS) | tee $(VIEWS_WORK)/digests.txt
 
 # The views against the routed block: LEF pins against the GDS, the view SDCs for files outside the
 # views, and port slacks in both modes through the Liberty in a stand-in top and through the netlist
 # in plain sta against the flat block's. VIEWS=views/dbf checks the committed views instead, with
-# the run's netlist. The self-test plants a moved pin, a removed arc in each mode, a missing view
+# the run's netlist written as make views writes it. The self-test plants a moved pin, a removed arc in each mode, a missing view
 # and an SDC that sources the sign-off procedure, and each must fail.
 .PHONY: check-views check-views-selftest
 CHECK_VIEWS_OUT ?= build/views_check/$(REVISION)
-VIEW_NETLIST = $(firstword $(wildcard $(VIEWS)/dbf.v) $(RESULTS)/6_final.v)
+# Committed views hold no netlist, so the check writes the run's own as make views does.
+VIEW_NETLIST = $(firstword $(wildcard $(VIEWS)/dbf.v) $(CHECK_VIEWS_OUT)/dbf.v)
+view_netlist = test -f $(VIEW_NETLIST) || { mkdir -p $(CHECK_VIEWS_OUT) && VIEWS_DB=$(RESULTS)/6_final.odb \
+	VIEW_NETLIST=$(VIEW_NETLIST) openroad -no_init -exit -no_splash flow/write_view_netlist.tcl \
+	> $(CHECK_VIEWS_OUT)/write_view_netlist.log 2>&1; }
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --odb $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds \
 	--spef-dir $(PARASITICS) --revision $(REVISION) --threads $(VIEWS_THREADS)
 check-views:
+	$(view_netlist)
 	$(CHECK_VIEWS) --views $(VIEWS) --netlist $(VIEW_NETLIST) --build $(CHECK_VIEWS_OUT)
 
 VIEWS_SELFTEST ?= build/views_selftest/$(REVISION)
 SELFTEST_OPTIONS = --netlist $(VIEW_NETLIST) --corners slow
 check-views-selftest: SELFTEST = $(VIEWS_SELFTEST)
 check-views-selftest:
+	$(view_netlist)
 	$(PYTHON_EXE) tests/views/plant_fault.py moved-pin $(VIEWS) $(VIEWS_SELFTEST)/moved_pin
 	$(PYTHON_EXE) tests/views/plant_fault.py dropped-arc $(VIEWS) $(VIEWS_SELFTEST)/dropped_arc
 	$(PYTHON_EXE) tests/views/plant_fault.py dropped-arc $(VIEWS) $(VIEWS_SELFTEST)/dropped_shift_arc \
