@@ -17,17 +17,17 @@ dbf,timed_endpoints,45171
 dbf,wire_length_um,4.06722e+06
 dbf_eco,bench_block_cycles,6221
 dbf_eco,bench_solver_cycles,954
-dbf_eco,cell_area_um2,993907
+dbf_eco,cell_area_um2,992783
 dbf_eco,core_area_um2,3.35227e+06
 dbf_eco,die_area_um2,3.45984e+06
 dbf_eco,die_aspect_ratio,1.6002
-dbf_eco,excepted_endpoints,12212
+dbf_eco,excepted_endpoints,12214
 dbf_eco,exceptions,7
-dbf_eco,hold_slack_ns,0.0503
+dbf_eco,hold_slack_ns,0.047747
 dbf_eco,max_delays_ns,27.142
 dbf_eco,period_ns,7.142
-dbf_eco,power_mw,80.7814
-dbf_eco,setup_slack_ns,0.022172
-dbf_eco,synth_cells,106244
-dbf_eco,timed_endpoints,44924
-dbf_eco,wire_length_um,4.14963e+06
+dbf_eco,power_mw,80.3859
+dbf_eco,setup_slack_ns,0.096641
+dbf_eco,synth_cells,106621
+dbf_eco,timed_endpoints,45171
+dbf_eco,wire_length_um,4.01855e+06
