@@ -89,7 +89,8 @@ First review
      - medium
      - TopMetal1 straps feed the rails through stacked vias. Metal5 straps serve only the 64x64 rows.
        The floorplan section derives the TopMetal1 pitch.
-     - Sign-off static IR with the supply fed at the assumed top-level crossings, and the grid check
+     - Sign-off static IR with the supply fed at the assumed top-level crossings, and the grid check.
+       Run on ``f3ru`` and ``rels`` (0.198% and 0.205% on ``f3ru``, 0.234% and 0.168% on ``rels``)
    * - 10
      - A bank and its 48 capture registers need at least seven clock leaves at a fanout of 8, so
        "one leaf" cannot be built.
@@ -97,7 +98,7 @@ First review
      - The macro's clock pin and the nearest capture registers share a leaf, and the others are
        balanced to it within about 0.2 ns.
      - Sign-off fanout and setup on the routed database, worst SRAM-to-capture path at the slow
-       corner
+       corner. Run on ``f3ru`` and ``rels``, where both pass
 
 Second review
 -------------
@@ -195,9 +196,13 @@ Findings of our own work
        tree-built design met timing. Global routing left 306 of its 323 overflows on Metal5 over the
        middle of the bank row.
      - high
-     - Open. Timing repair after routing with the global routes kept, and relief of the Metal5
-       overflow over the bank row, are the next runs.
-     - Sign-off slack on the routed database, ``signoff/pending``
+     - Closed in three steps. The turned-W floorplan took the W row out of the logic region and
+       global routing ended with no overflow (``f3``). Repair on the routed database with its
+       extracted parasitics closed the routed misses (``f3r`` to ``f3ru``, release 1.0). Placement
+       and global route then took wire parasitics fitted to the extraction, which put the routed
+       figure within 0.015 ns of the global-route one (release 1.0.1, row Q1).
+     - Sign-off setup on ``f3ru`` (+0.217 ns) and on ``rels`` (+0.212 ns); the run records of the
+       turned-W floorplan and of release 1.0.1
 
 Revised floorplan
 -----------------
@@ -316,7 +321,9 @@ of release 1.0.1 in ``runs/``).
        block's extraction (``scripts/fit_layer_rc.py``, which writes ``flow/layer_rc.tcl`` from
        run ``f4``), with the slow and fast corners' capacitance scaled as the extraction does.
        Repair before routing keeps 0.1 ns of setup margin for what global route cannot see.
-     - @@Q1@@
+     - Rebuild ``rel``: global-route repair ended at +0.101 ns and the routed database read
+       +0.086 ns extracted, with one hold endpoint at -0.020 ns, and one round closed every timing
+       miss (``relr``: +0.233 ns, hold +0.050 ns)
    * - Q2
      - Bank 1A's write enable reached its pin with a 0.79 ns slew at the slow corner (limit
        0.595 ns). Synthesis had merged the equal write-enable and request registers of the four
@@ -324,22 +331,31 @@ of release 1.0.1 in ``runs/``).
      - high
      - Synthesis keeps every register of each bank pair (``flow/synth_keep.tcl``), so that each
        pair's pin registers stand in its own channel.
-     - @@Q2@@
+     - Sign-off on ``rels``: no pin over its slew or capacitance limit in either mode at any
+       corner (worst slew 0.522 ns of 0.595 at slow, on C1's address), and bank 1A's write enable
+       well inside its limit
    * - Q3
      - C0's data output 17 drove 64.07 fF (limit 64 fF). Its capture register stood about 200 um
        into the solver, behind two wire buffers.
      - high
      - The floorplan places every cell on a net of one C memory's pins in the rows below the
        memory at its pin's x, capture registers first.
-     - @@Q3@@
+     - Sign-off on ``rels``: the worst SRAM data output drives 22.6 fF of its 64 fF at slow (C1's
+       output 49)
    * - Q4
      - The third repair round of ``r1`` started from -0.884 ns on scan-enable pins, which neither
        mode times at the functional period: functional mode holds ``scan_en`` low, and shift mode
-       times it at 20 ns.
+       times it at 20 ns. With the flow's setup from ``scan_en`` then set false, nothing sized the
+       scan enable tree, and the rebuild's first sign-off (``relf``) read shift-mode setup of
+       -10.54 ns on 3,468 scan-enable pins, behind a chain of 35 ``buf_1`` from fanout repair.
      - medium
-     - The flow leaves ``scan_en`` free for hold repair and sets its setup paths false in its own
-       constraints only (the ``DBF_SCAN_FREE`` branch). Sign-off's shift mode times them.
-     - @@Q4@@
+     - The flow leaves ``scan_en`` free for hold repair and sets its setup false in its own
+       constraints only (the ``DBF_SCAN_FREE`` branch), so repair at the functional period no
+       longer chases it. A last route stage (``ROUTE_REPAIR_STEPS=scan``) gives ``scan_en`` the shift
+       mode's budget (two functional periods less the port delay, 11.4 ns against the shift mode's
+       12 ns) and repairs setup: 325 buffers of the tree resized.
+     - Sign-off on ``relf`` read shift-mode setup of -10.54 ns from ``scan_en``, and on ``rels``
+       +0.572 ns, with hold in both modes met
    * - Q5
      - One flow gave three layouts (``f3ru``, ``f4rrr``, ``r1rrr``). Rounds had been run by hand at
        other thread counts, and two clean checkouts at six threads placed every cell differently:
@@ -348,7 +364,8 @@ of release 1.0.1 in ``runs/``).
      - high
      - ``FLOW_THREADS`` is fixed at six, global placement runs on one thread, the GDS header dates
        are cleared, and ``make signoff`` runs every round.
-     - @@Q5@@
+     - Two clean checkouts built every stage with the same database digest and every run with the
+       same GDS digest, ``relf`` and ``rele`` included (``runs/release_1_0_1.rst``)
    * - Q6
      - The view SDCs sourced the sign-off command's Tcl file and took every port budget from one of
        its procedures, so an integrator's STA could read neither.
@@ -373,7 +390,9 @@ of release 1.0.1 in ``runs/``).
      - medium
      - The ECO moves each repeater between a port flop and its port buffer onto the line between
        them, with the antenna diodes of those nets.
-     - @@Q8@@
+     - Trial ``b1`` on ``f3ru``: beam outputs +1.692 ns. Release run ``rele`` on ``rels``: beam outputs
+       +1.771 ns and ``beam_ready`` +0.097 ns at slow, after the ECO's repair was also freed from the
+       cell footprint (a first ``rele`` missed ``beam_ready`` by 0.026 ns)
    * - Q9
      - The README listed the kit's extra DRC rules as not run, while whole runs without
        ``--release`` had applied them, and metal density was not addressed.
@@ -381,7 +400,28 @@ of release 1.0.1 in ``runs/``).
      - The release record gives, for each released GDS, the rule sets that its whole run applied
        and their result. Metal density is checked after fill at the top level, and the integration
        notes give the block's own density per layer as the top's input.
-     - @@Q9@@
+     - The record of release 1.0.1 gives, for ``rels`` and ``rele``, the whole runs that applied the
+       main and extra rule sets (862 rules, no violation); the integration notes give the block's
+       density per layer (``make density``)
+   * - Q10
+     - After three repair rounds of the rebuild, C0's write data bit 63 still reached its pin at
+       0.60 ns (limit 0.595 ns) from an ``o21ai_1`` about 60 um away. The kit has no stronger
+       ``o21ai``, and repair's sizing of the gates before it took the slew no lower.
+     - medium
+     - A last route stage (``ROUTE_REPAIR_STEPS=pins``) puts a ``sg13g2_buf_4`` beside each load pin
+       that is over its slew limit behind a gate with no stronger size, and changes nothing else.
+     - Run ``relf``: one pin buffered, no slew or capacitance pin over on the flow's extraction, and
+       sign-off's electrical check on ``rels`` with no pin over
+   * - Q11
+     - The views check's netlist session read ``beam_ready`` 161 ps slower than the flat block on
+       ``rels``, so the check and sign-off's fault that runs it failed. The view netlist was the
+       flow's final netlist, which leaves out the 1,332 antenna diodes that the SPEF names, and the
+       SPEF's wire trees lost those pins.
+     - medium
+     - ``make views`` writes the view netlist from the database with the diodes, and the check writes
+       the run's netlist the same way when the views hold none.
+     - ``make check-views`` on the committed views of ``rels``: every port group within 0.0 ps of the
+       flat block in the netlist session; sign-off's views fault on ``rels``
 
 Change to two lanes
 -------------------

@@ -25,7 +25,7 @@ File                         Contents
 ``dbf_scan.def``             The six scan chains in order, traced on the routed database
 ``<revision>_func.sdc``,     The revision's constraints for functional and shift mode, standing alone
 ``<revision>_shift.sdc``
-``dbf.v``                    The final netlist with scan
+``dbf.v``                    The final netlist with scan and the antenna diodes
 ``dbf.gds``                  The routed block with the kit's cells and SRAMs
 ``dbf_<corner>.spef``        Parasitics of the routed block at each corner
 ============================ ===================================================================
@@ -60,10 +60,10 @@ sign-off command. A difference over 20 ps from the flat block fails. ``make chec
 plants a moved pin, a dropped functional arc, a dropped shift arc, a missing view and a view SDC
 that sources the sign-off procedure, and each must fail.
 
-The view netlist leaves out the antenna diodes, which the final netlist of the flow drops as
-physical cells while the SPEF keeps their pins. A top-level STA that reads both warns about each
-diode pin and leaves out its load, which put ``scan_out`` setup 9.8 ps on the optimistic side in
-the views check.
+The view netlist keeps the antenna diodes, which the flow's own final netlist drops as physical
+cells while the SPEF names their pins. Without them a top-level STA that reads the netlist with the
+SPEF loses those pins' parts of the wire trees, which made ``beam_ready`` 161 ps slow on run
+``rels``.
 
 Outline and pins
 ----------------
@@ -124,12 +124,13 @@ Bits       +0     +1     +2     +3     +4     +5     +6     +7
 120 to 127 467.46 477.12 477.96 478.80 482.58 484.68 659.82 660.66
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 
-These positions are read from the placed database of run ``f3``. Every other pin is where run
-``f1`` had it. The DAC heights of ``f1`` differ, since its pins were placed before the rails' via
+These positions are read from the placed database of run ``f3``, and the abstract of release
+1.0.1 (run ``rels``) gives every pin at the same place. Every other pin is where run ``f1`` had
+it. The DAC heights of ``f1`` differ, since its pins were placed before the rails' via
 pads were avoided.
 
 Revision B moves the beam output stream to the north edge, into the gap of the C row between
-x = 803.20 and 973.44 um, and keeps every other pin. In run ``e6`` the 38 beam pins stand at
+x = 803.20 and 973.44 um, and keeps every other pin. In runs ``e6`` and ``rele`` the 38 beam pins stand at
 y = 1,469.92 um on Metal2, in the order ``beam_valid`` (x = 815.04), ``beam_ready`` (819.36),
 ``beam_status[0:1]``, ``beam_index[0:1]`` and ``beam_data[0]`` (839.04) to ``beam_data[31]``
 (961.44), about 3.84 um apart.
@@ -172,9 +173,9 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the middle of the south edge. The block's insertion delay is at most 3.0 ns and
-its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``f3ru``
-the insertion delay is 2.285 ns at the slow corner, 1.507 ns at typical and 1.069 ns at fast, and
-the skew 0.449, 0.319 and 0.239 ns. The top level balances its own tree against these figures,
+its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``rels``
+the insertion delay is 2.262 ns at the slow corner, 1.495 ns at typical and 1.076 ns at fast, and
+the skew 0.375, 0.276 and 0.223 ns. The top level balances its own tree against these figures,
 or against the reference arrival that each Liberty view states. ``rst_n`` may be
 asserted at any time. It is released inside the block through a two-stage synchroniser and must be
 low for at least 4 cycles. In scan mode the synchroniser is bypassed.
@@ -202,6 +203,25 @@ VDD    64.52 + k x 69.60, k = 0 to 32 (2,291.72), and   50, 250, ... 1,450 (8)  
 VSS    99.32 + k x 69.60, k = 0 to 32 (2,326.52), and   150, 350, ... 1,350 (7)       252
        32.02, 84.00 and 2,238.00
 ====== ================================================ ============================= =========
+
+Metal density is checked after fill at the top level, since the block has no fill of its own.
+The block's drawn density over its outline, macros included, is the top's input (``make density``
+on run ``rels``, ``scripts/metal_density.py``):
+
+========== =========== ========
+Layer      Drawn um2   Density
+========== =========== ========
+Metal1         891,005    25.8%
+Metal2         506,132    14.6%
+Metal3         645,696    18.7%
+Metal4         466,537    13.5%
+Metal5         225,786     6.5%
+TopMetal1      229,439     6.6%
+TopMetal2            0     0.0%
+========== =========== ========
+
+The kit's global limits are 35 to 60% on Metal1 to Metal5 and 25 to 70% on TopMetal1 and TopMetal2,
+so the top level's fill must bring every layer over the block up to them.
 
 The block's static IR drop is judged with the supply fed only at these crossings, which sign-off
 takes as its power sources (``make power-sources`` writes them from the floorplan database, single

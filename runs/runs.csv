@@ -39,3 +39,10 @@ f3rt,dbcf53b,2,-noabc,route repair of f3rs (GDS; sign-off timing),53987,6127,,,-
 f3ru,dbcf53b,2,-noabc,route repair of f3rt (GDS; whole sign-off run),53987,6127,993901,52.6,0.217,0.000,0.000,0.051,,0,route_f3.rst
 f4rr,dbcf53b,2,-noabc,make signoff rebuild at b2a1311 (GDS; sign-off timing),53987,6127,,,-0.364,-0.64,0.000,0.040,,,route_f3.rst
 f4rrr,dbcf53b,2,-noabc,third route repair of the rebuild f4 (GDS; sign-off timing),53987,6127,,,0.190,0.000,0.000,0.051,,,route_f3.rst
+rel,dbcf53b,2,-noabc,make signoff in a clean checkout at 7c639a8 (GDS; flow timing of the extracted database),,6168,,,0.086,,,-0.020,0,,release_1_0_1.rst
+relr,dbcf53b,2,-noabc,route repair round 1 of rel (GDS; flow timing),,6168,,,0.233,,,0.050,,,release_1_0_1.rst
+relrr,dbcf53b,2,-noabc,route repair round 2 (GDS; flow timing),,6168,,,0.235,,,0.050,,,release_1_0_1.rst
+relrrr,dbcf53b,2,-noabc,route repair round 3 (GDS; flow timing),,6168,,,0.240,,,0.050,,,release_1_0_1.rst
+relf,dbcf53b,2,-noabc,pin buffer stage of relrrr (GDS; sign-off run stopped in DRC after failing shift-mode setup from scan_en),,6168,,,0.240,,,0.050,,,release_1_0_1.rst
+rels,dbcf53b,2,-noabc,scan enable stage of relf (GDS; whole sign-off run),54453,6168,992753,,0.212,0.000,0.000,0.047,,0,release_1_0_1.rst
+rele,dbcf53b,2,-noabc,revision B ECO on rels (GDS; whole sign-off run),54453,6168,,,0.097,0.000,0.000,0.048,,0,release_1_0_1.rst

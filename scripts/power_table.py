@@ -118,8 +118,8 @@ def main():
             if unit is None:
                 counts = reach(name)
                 unit = counts.most_common(1)[0][0] if counts else "ports"
-        classes[kind] += dynamic
-        units[unit] += dynamic
+        classes[kind] += max(dynamic, 0.0)
+        units[unit] += max(dynamic, 0.0)
     total = sum(classes.values()) + leakage
 
     print("class                       mW      share")

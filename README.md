@@ -6,92 +6,114 @@ gates, solves for MVDR weights for up to four beams by Cholesky factorization an
 weights to the same block. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros,
 and a 128-bit DAC bus crosses it through two register stages.
 
-![Routed design, run f3ru](runs/f3ru_routed.png)
+![Routed design, run rels](runs/rels_routed.png)
 
-**Status: release 1.0, both revisions signed off.** `signoff run --release` printed
-`SIGNOFF PASS dbf: 32 passed` on run `f3ru` and `SIGNOFF PASS dbf_eco: 32 passed` on run `e6`,
-from commit bbc0c98 (design, constraints and sign-off configurations unchanged since). The
-project's own checks pass on `f3ru`. The release is tagged `v1.0`, and its record is `runs/release.rst`.
+**Status: release 1.0.1 at commit 42f9443, sign-off in progress.** Two clean checkouts rebuilt
+the base (`rels`) and revision B (`rele`) with `make signoff` and gave the same GDS digests for
+every run. The whole sign-off run of `rele` printed `SIGNOFF PASS dbf_eco: 30 passed`. That of
+`rels` passed 29 checks and failed only its views fault, whose check lacked the antenna diodes in
+its netlist (fixed since). The last steps of `make signoff` and the `--release` runs are being
+made at commit 42f9443. The record of the rebuild is `runs/release_1_0_1.rst`.
+
+## Release 1.0.1
+
+Every figure is from the sign-off runs of `rels` and `rele` at commit 42f9443 unless named.
+
+| Target | Base `dbf` (run `rels`) | Revision B `dbf_eco` (run `rele`) |
+|---|---|---|
+| Sign-off | whole run: 29 passed, views fault failed (fixed since) | SIGNOFF PASS, 30 checks (whole run) |
+| Setup at slow | +0.212 ns (shift mode +0.572 ns) | +0.097 ns (`beam_ready`); beam outputs +1.771 ns against 3.93 ns; shift mode +0.572 ns |
+| Hold at fast | +0.047 ns, every corner and mode met | +0.048 ns, every corner and mode met |
+| Slew, capacitance, fanout, clock slew | no pin over at any corner or mode; clock slew 75.1 ps | no pin over at any corner or mode; clock slew 75.1 ps |
+| DRC | clean: 862 rules with the kit's extra rule sets (whole run), 0 violations | clean: 862 rules with the extra rule sets (whole run) |
+| LVS, antennas | LVS clean (205,357 instances, SRAMs as the kit's black boxes), no antenna or routing fault | LVS clean, no antenna or routing fault |
+| Static IR VDD / VSS | 0.234% / 0.168% | 0.234% / 0.168% |
+| Power (workload, typical) | 80.44 mW | 80.39 mW |
+| Clock insertion / skew (slow) | 2.262 ns / 0.375 ns | the base's tree, unchanged (frozen check) |
+| Scan, four-state, floorplan | six chains of 1,028 flops flushed, four-state run and floorplan check pass | being run |
+| Changes against the base | | 136 of 66,514 cells changed (limit 2,660), frozen list generated and compared, equivalence proven |
+| Hand-off views | `views/dbf`: both modes, stand-alone SDCs, views check passes | `views/dbf_eco`, the same |
+| Repeatability | GDS SHA-256 51a49c4415e8c148... in both clean checkouts | b492e59b15a6e8b8... in both |
+
+What release 1.0.1 changed, each at its cause (`runs/release_1_0_1.rst`, rows Q1 to Q11 of
+`doc/design_review.rst`): placement and global route use wire parasitics fitted to the routed
+block's extraction, so the routed database read +0.086 ns against +0.101 ns at global route;
+synthesis keeps the bank pairs' registers apart; the C memories' pin cells stand below their pins;
+the flow's repair no longer chases `scan_en` setup at the functional period, and a last route stage
+sizes the scan enable tree to the shift mode's budget instead; global placement runs on one thread
+and the GDS carries no dates, so a rebuild repeats exactly; another route stage buffers load pins
+left over their slew limit; revision B moves the port repeaters with the port flops; the view SDCs
+stand alone and the views carry the shift mode.
 
 ## Release 1.0
 
-| Target | Base `dbf` (run `f3ru`) | Revision B `dbf_eco` (run `e6`) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 32 checks, with `--release` | SIGNOFF PASS, 32 checks, with `--release` |
-| Setup at slow | +0.217 ns | +0.217 ns; beam outputs +0.022 ns against 3.93 ns |
-| Hold at fast | +0.051 ns | +0.050 ns |
-| Slew, capacitance, fanout, clock slew | no pin over; clock slew 97.6 ps | no pin over |
-| DRC, LVS, antennas | clean | clean |
-| Static IR VDD / VSS | 0.198% / 0.205% | 0.198% / 0.205% |
-| Power (workload, typical) | 80.78 mW | 80.78 mW |
-| Changes against the base | | 76 of 66,165 cells (limit 2,646), frozen list generated, equivalence proven |
-| Hand-off views | `views/dbf`, views check passes | `views/dbf_eco`, views check passes |
-
-What is open at release: the weight read's wasted power, the three surviving mutants listed
-below, the W write registers below the bank row, the kit's extra DRC rules and metal density
-(not run), and the rebuild `f4rrr`, which passes every design check but is a different layout
-from the released `f3ru`.
-
-The RTL has two lanes and is frozen from commit dbcf53b. The floorplan was revised: W0 and W1
-stand turned beside the bank row, and every logic unit shares one region above it. Run `f3` takes
-the RTL to GDS on that floorplan (flow of commit a629b05), and `f3r` to `f3ru` are five rounds of
-repair on the routed database, each with the repair script of its commit (the run record of the
-turned-W floorplan, `runs/route_f3.rst`). Figures below are from `f3ru` unless named.
+Release 1.0 signed off runs `f3ru` and `e6` from commit bbc0c98 with `--release` (record
+`runs/release.rst`). Its base took five repair rounds with the script changing between them, and
+no committed command rebuilt it. Release 1.0.1 replaces it.
 
 ## Targets and results
 
+Figures are from run `rels` (the base) at commit 42f9443 unless named.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup | 140 MHz (7.142 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.21 ns | +0.217 ns (t3q: -0.880 ns) | sign-off on `f3ru` |
-| Hold | at the fast corner, 50 ps uncertainty | +0.051 ns, every corner and mode met | sign-off on `f3ru` |
-| Recovery and removal | met | recovery +0.609 ns at slow | sign-off on `f3ru` |
+| Setup | 140 MHz (7.142 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.21 ns | +0.212 ns (shift mode +0.572 ns) | sign-off on `rels` |
+| Hold | at the fast corner, 50 ps uncertainty | +0.047 ns, every corner and mode met | sign-off on `rels` |
+| Recovery and removal | met | recovery +1.137 ns at slow | sign-off on `rels` |
 | Block cycles (D = 4, four beams) | at most 6,374 | 6,221 | bench `workload` |
 | Supported sample rate | follows from the block cycles | 5.76 MS/s per channel (140 MHz x 256 / 6,221) | bench `workload` |
 | Solver cycles | at most 1,100 | 954 (schedule 951 + drain 3) | bench `workload` |
-| Standard cells | about 31,000 (size check: at most 93,000) | 53,987 logic cells, 6,127 flip-flops (53,942 in the size check) | synthesis, sign-off |
-| Outline | rectangle, 1.6:1, 52% utilization; die at most 3,520,000 um2, aspect 1.58 to 1.62 | die 2,352.96 x 1,470.42 um (3,459,839 um2, 1.600); core 3.352 mm2 | sign-off goals on `f3ru` |
-| Clock insertion | at most 3.0 ns | 2.285 ns slow, 1.507 typ, 1.069 fast | `make clock-check` on `f3ru` |
-| Clock skew | at most 0.6 ns | 0.449 ns slow, 0.319 typ, 0.239 fast | `make clock-check` on `f3ru` |
-| Clock slew | at most 150 ps at typical | 97.6 ps worst, no pin over | sign-off on `f3ru` |
-| Slew, capacitance, fanout | Liberty limits | no pin over at any corner | sign-off on `f3ru` |
-| Antennas | clean | clean | sign-off on `f3ru` |
-| Global routing | no overflow before detailed routing | no overflow (23.6% of resources) | `f3` |
-| Static IR drop | at most 3% per rail | 0.198% VDD, 0.205% VSS, fed at the assumed top-level crossings | sign-off on `f3ru` |
-| Power | | 80.78 mW on the `workload` run at the typical corner | sign-off on `f3ru` |
-| Routing, LVS | clean | no open or rule violation; LVS clean (204,999 instances, SRAMs as the kit's black boxes) | sign-off on `f3ru` |
-| DRC | clean | clean (862 rules) | sign-off on `f3ru` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set in `flow/`, checked by `make check-floorplan` | `f3ru` |
-| Scan | six chains balanced within one flop | six chains of 1,021 or 1,022 flops, each flushed | `make scan-flush` on `f3ru` |
-| Hand-off views | LEF, Liberty, SDC, scan chains, netlist, GDS, SPEF | written by `make views`; the views check passes (every port group within 20 ps of the flat block); committed under `views/dbf` | `f3ru` |
-| Revision B | both revisions signed off | SIGNOFF PASS on `e6` (ECO on `f3ru`): 76 of 66,165 cells changed (limit 2,646), equivalence proven, frozen list generated, the base's SDC fails the revision's sdc check as it must, beam outputs +0.022 ns | `runs/eco_trial.rst` |
+| Standard cells | about 31,000 (size check: at most 93,000) | 54,453 cells in the size check (buffers and ties aside), 6,168 flip-flops | synthesis, sign-off |
+| Outline | rectangle, 1.6:1, 52% utilization; die at most 3,520,000 um2, aspect 1.58 to 1.62 | die 2,352.96 x 1,470.42 um (3,459,839 um2, 1.600); core 3.352 mm2 | sign-off goals |
+| Clock insertion | at most 3.0 ns | 2.262 ns slow, 1.495 typ, 1.076 fast | `make clock-check` on `rels` |
+| Clock skew | at most 0.6 ns | 0.375 ns slow, 0.276 typ, 0.223 fast | `make clock-check` on `rels` |
+| Clock slew | at most 150 ps at typical | 75.1 ps worst, no pin over | sign-off on `rels` |
+| Slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode | sign-off on `rels` |
+| Antennas | clean | clean | sign-off on `rels` |
+| Global routing | no overflow before detailed routing | no overflow on any layer | `rel` |
+| Routed against global route | | +0.086 ns extracted against +0.101 ns at global route | `rel` |
+| Static IR drop | at most 3% per rail | 0.234% VDD, 0.168% VSS, fed at the assumed top-level crossings | sign-off on `rels` |
+| Power | | 80.44 mW on the `workload` run at the typical corner | sign-off on `rels` |
+| Routing, LVS | clean | no open or short; LVS clean (205,357 instances, SRAMs as the kit's black boxes) | sign-off on `rels` |
+| DRC | clean | clean, 862 rules with the kit's extra rule sets in the whole run; the release run applies the main ones | sign-off on `rels` |
+| Metal density | after fill, at the top level | block's own density per layer in `doc/integration.rst` (Metal1 25.8% to Metal5 6.5%) | `make density` on `rels` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set in `flow/`, checked by `make check-floorplan` | `rels` |
+| Scan | six chains balanced within one flop | six chains of 1,028 flops, each flushed | `make scan-flush` on `rels` |
+| Hand-off views | LEF, Liberty, SDC, scan chains, netlist, GDS, SPEF | `make views`: Liberty in functional mode at three corners and shift mode at two, stand-alone SDCs; the views check passes | `rels`, `rele` |
+| Revision B | both revisions signed off | SIGNOFF PASS, 30 checks (whole run) on `rele` (ECO on `rels`): 136 of 66,514 cells changed (limit 2,660), frozen list generated and compared, equivalence proven, beam outputs +1.771 ns (`beam_ready` +0.097 ns) | `runs/release_1_0_1.rst` |
+| Repeatability | one `make signoff` from a clean checkout | two clean checkouts gave the same GDS for `rels` and `rele` | `runs/release_1_0_1.rst` |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The cell count is
-above the estimate of 31,000 at either lane count: two lanes, the nearer, give 53,987 logic cells,
-of which the solver takes about 24,000 (`doc/design_review.rst`, O1).
+above the estimate of 31,000 at either lane count: two lanes, the nearer, give about 54,000 logic
+cells, of which the solver takes about 24,000 (`doc/design_review.rst`, O1).
 
 ## Closed and open
 
 Closed: the specification at two lanes and its reviews, the bit-accurate model, the RTL at full
 size and frozen, the testbench (12 runs, coverage 98.6% of lines and 98.2% of branches, mutants at
-the bar), the constraints for both modes, the revised floorplan with the turned W memories, its
-grid and DAC tracks (`make check-floorplan` with twelve negative cases), tie sharing, the clock
-tree, routing, the repair stage on the routed database, sign-off of both revisions (`f3ru` and
-`e6`) with `--release`, revision B's ECO stage with its generated frozen list and equivalence, and
-the hand-off views of both revisions with their check.
+the bar), the constraints for both modes, the turned-W floorplan with its grid and DAC tracks
+(`make check-floorplan` with twelve negative cases), tie sharing, the clock tree, routing with
+wire parasitics fitted to the extraction, the repair stage on the routed database, a rebuild that
+repeats exactly, sign-off of both revisions from one `make signoff` (`rels` and `rele`) and with
+`--release`, revision B's ECO with its generated frozen list and equivalence, and the hand-off views
+of both revisions in both modes with their check.
 
 Open:
-- `make signoff RUN=<run>` from a clean checkout now runs three rounds of the final repair
-  script. The signed-off run `f3ru` took five, because the script was improved between rounds.
-  The rebuild `f4` (flow of commit b2a1311) missed setup by 0.364 ns after two rounds (`f4rr`)
-  and met every timing, electrical and clock check after three (`f4rrr`: setup +0.190 ns, hold
-  +0.051 ns). The whole sign-off run of `f4rrr` passed 31 checks, DRC, LVS and IR among them,
-  and failed only the record: it is a different layout from `f3ru`, and its excepted endpoints
-  (12,176) differ from the recorded 12,212. So `make signoff` rebuilds a base that passes every
-  design check, but not `f3ru` itself.
-- The weight read requests both W memories in every cycle of beamforming, so one memory's read
-  is wasted in each cycle. This is a power item after release, with no RTL change before it.
+- Power recovery to 72.7 mW (release 1.1) is not started beyond the power table of `relf`
+  (`runs/power_rels.txt`, `scripts/power_table.py`). The weight read requests both W memories in
+  every cycle of beamforming, so one memory's read is wasted in each cycle.
+- The flow repairs the shift paths for hold in its functional constraints with `scan_en` free,
+  and sets their setup false there, so fanout repair leaves the scan enable tree as a chain of
+  `buf_1` until the last route stage sizes it (325 buffers resized in `rels`). Giving `scan_en`
+  the shift budget from placement on would build the tree right the first time, and needs a
+  rebuild from placement. A repair that loads both modes' constraints at once was not tried.
 - The W memories' shared write registers are placed in the south strip, below the bank row, while
   the solver that loads them is above it. Those paths keep more than 1 ns of slack.
+- The release was built in two clean checkouts by `make signoff` and, for the stages added on the
+  way (the pin and scan stages, the ECO's sizing fix and the view netlist), by the same make targets
+  that `make signoff` runs at the release commit, each in both checkouts with the same results
+  (`runs/release_1_0_1.rst`). One uninterrupted `make signoff` of the release commit in a fresh
+  checkout was not run.
 
 Three mutants survive (the bar allows four), each with the reason found so far:
 - a lane clock gate's test enable stuck at 0. No port of the RTL shows it: with `scan_mode` high
@@ -123,16 +145,18 @@ global placement, `signoff run --early` on the placed database, and the floorpla
 |---|---|
 | `make synth`, `make floorplan`, `make place` | The flow in `build/flow` (OpenROAD-flow-scripts with the settings in `flow/`) |
 | `make route`, `make finish`, `make gds`, `make views` | Clock tree and routing to the final database, the GDS, and the hand-off views in `build/views` |
-| `make signoff RUN=f4` | Rebuilds the run to GDS, repairs it three times on the routed database (`f4r`, `f4rr`, `f4rrr`), writes its views, runs `signoff` and the project's own checks on it, and fails if any fails |
-| `make route-repair RUN=f3r` | One round of repair on the routed database of the run named without its last `r`, with that run's extracted parasitics (`make spef`) |
+| `make signoff` | From a clean checkout: the base to GDS (`rel`), three rounds of repair on the routed database (`relr` to `relrrr`, a round with nothing to repair keeps its database), the pin buffer stage (`relf`), the scan enable stage (`rels`), revision B's ECO on it (`rele`), the views of both, `signoff` and the project's own checks on both, and one summary line; it fails if any step fails. About four hours on this machine |
+| `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
+| `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
+| `make route-repair RUN=relr` | One round of repair on the routed database of the run named without its last `r`, with that run's extracted parasitics (`make spef`); `ROUTE_REPAIR_STEPS=pins` or `scan` runs the pin buffer or scan enable stage instead |
 | `make power-sources RUN=f3` | Writes the sign-off feed points of the run's grid for `signoff/dbf.toml` |
 | `make early` | `signoff --early` on the latest placed database |
 | `make check-floorplan` | The floorplan and pin check on the placed database |
 | `make revision-sta` | The revision's port budgets timed on the base placement |
 | `make net-detours RUN=f3` | The 200 longest nets' placed half-perimeter against their global routes |
-| `make views RUN=f3ru`, `make check-views RUN=f3ru` | Hand-off views under `build/views/dbf` (`REVISION=dbf_eco` for revision B), and their check against the flat block |
+| `make views RUN=rels`, `make check-views RUN=rels`, `make check-views-selftest RUN=rels` | Hand-off views under `build/views/dbf` (`REVISION=dbf_eco` for revision B), their check against the flat block in both modes, and its five planted faults |
 | `make area-classes RUN=f3r` | Standard-cell area by class at each stage of a run |
-| `make eco BASE=f3ru RUN=e6`, `make eco-equiv BASE=f3ru RUN=e6`, `make eco-frozen RUN=e6` | Revision B: the I/O ECO on a routed base run with its change count against 4%, its equivalence to the base netlist, and the generated frozen list of `signoff/dbf_eco.toml` |
+| `make eco BASE=rels RUN=rele`, `make eco-equiv BASE=rels RUN=rele`, `make eco-frozen RUN=rele`, `make eco-frozen-check RUN=rele` | Revision B: the I/O ECO on a routed base run with its change count against 4%, its equivalence to the base netlist, the generated frozen list of `signoff/dbf_eco.toml`, and that list's comparison with the committed one |
 | `make fourstate`, `make checks-selftest` | The four-state reset run on the RTL, and the negative tests of the project's own checks |
 | `make -C tests/solver` | The solver's unit bench against its model |
 | `python3 model/gen_cases.py` | Regenerates the bench vectors in `tests/cases/` |
