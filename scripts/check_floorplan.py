@@ -526,10 +526,36 @@ class Check:
                 master, x, y, orient = places[name]
                 if REPEATER_CELLS.match(master) or x is None:
                     continue
+                # A register whose output reaches another memory through repair's buffers is shared,
+                # as the floorplan found it before repair split its net.
+                if self.reached_macros(name, places) - {macro}:
+                    continue
                 width = self.lef.sizes[master][0]
                 if not (lane.x0 - 1e-6 <= x and x + width <= lane.x1 + 1e-6):
                     self.fail(f"{name} ({master}) on a pin net of {label} stands at x = {x:.2f}, "
                               f"outside its channel {lane.x0:.2f} to {lane.x1:.2f}")
+
+    def reached_macros(self, name, places):
+        if not hasattr(self, "_pins_of"):
+            self._pins_of = {}
+            for net, terms in self.design.nets.items():
+                for inst, pin in terms:
+                    self._pins_of.setdefault(inst, []).append((pin, net))
+        outputs = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO"}
+        stack = [net for pin, net in self._pins_of.get(name, []) if pin in outputs]
+        seen, macros = set(), set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.design.nets.get(net, []):
+                master = places.get(inst, ("",))[0]
+                if master in (BANK, MEMORY):
+                    macros.add(inst)
+                elif REPEATER_CELLS.match(master) and pin not in outputs:
+                    stack.extend(other for other_pin, other in self._pins_of.get(inst, []) if other_pin in outputs)
+        return macros
 
     # Ports and pin sides
     def pin_side(self, shapes):
