@@ -173,8 +173,31 @@ committed views) failed: the netlist session read ``beam_ready`` 161 ps slow bec
 netlist lacked the antenna diodes (row Q11). The figures were written, and the record check of a
 later run compares them.
 
-The last steps of ``make signoff`` at commit 42f9443 and the ``--release`` runs were still running when
-this record was written.
+The release runs, in checkout ``rebuild_a2`` at commits b2d3c76 (base) and 42f9443 (revision B),
+which differ from the release commit only in the record of revision B::
+
+   signoff run signoff/dbf.toml -D run=rels --release
+   PASS  faults       1 of 1 items passed, 327 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dbf: 31 passed; not applicable: lock, frozen, levels
+
+   signoff run signoff/dbf_eco.toml -D run=rele -D base=rels --release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dbf_eco: 31 passed; not applicable: lock, levels, faults
+
+The last steps of ``make signoff`` in checkout ``rebuild_b2`` at commit 42f9443
+(``make signoff-steps``: the ECO kept, since its inputs' content was unchanged, the views of both
+revisions, the whole sign-off runs with the extra DRC rules and the project's own checks)::
+
+   PASS dbf_eco eco
+   PASS dbf_eco eco-equiv
+   PASS dbf_eco eco-frozen-check
+   (the other steps were still running when this record was written)
+
+The floorplan check was corrected after that run (commit 1e56e7d): a clean CI placement failed it
+on a W write-data register that repair's buffers had left on a net of one W alone, while its
+output still reaches the other W. The corrected check passes on ``rels``, and its twelve negative
+cases still fail.
 
 DRC of the released GDS
 -----------------------
@@ -206,4 +229,9 @@ Not run
 - The flow repairs hold on the shift paths in its functional constraints with ``scan_en`` free,
   not in the shift mode's own constraints. Sign-off's shift mode met hold on both revisions.
 - The clean-checkout run ``r1`` of release 1.0 was not repeated.
+- Repeatability holds for the two checkouts above, which ran side by side under the same run names.
+  Two clean CI placements of the same flow under the run name ``base`` (commits 91c07e2 and
+  1e56e7d) gave different floorplan databases after the register placement step
+  (``2_3_floorplan_tapcell``), with identical logs, both unlike the rebuild's, and so different
+  placements. The cause was not found.
 
