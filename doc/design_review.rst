@@ -422,6 +422,16 @@ of release 1.0.1 in ``runs/``).
        the run's netlist the same way when the views hold none.
      - ``make check-views`` on the committed views of ``rels``: every port group within 0.0 ps of the
        flat block in the netlist session; sign-off's views fault on ``rels``
+   * - Q12
+     - A clean CI placement failed the floorplan check on ``u_weights.wdata_q[19]``, 280 um outside
+       W1's pin channel. The register is W's shared write data, which the floorplan leaves to
+       placement, but repair had buffered its net so that it drove W1's pin alone, and the check
+       took it for a W1 pin register.
+     - low
+     - The check leaves out a register whose output still reaches the other memory through repair's
+       buffers, as the floorplan would have found it.
+     - The failing CI placement passes, ``rels`` passes, and the check's twelve negative cases still
+       fail (``make selftest-floorplan``)
 
 Change to two lanes
 -------------------

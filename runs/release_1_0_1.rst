@@ -189,10 +189,26 @@ The last steps of ``make signoff`` in checkout ``rebuild_b2`` at commit 42f9443
 (``make signoff-steps``: the ECO kept, since its inputs' content was unchanged, the views of both
 revisions, the whole sign-off runs with the extra DRC rules and the project's own checks)::
 
+   SIGNOFF PASS dbf: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS dbf_eco: 32 passed; not applicable: levels, faults
    PASS dbf_eco eco
    PASS dbf_eco eco-equiv
    PASS dbf_eco eco-frozen-check
-   (the other steps were still running when this record was written)
+   PASS dbf signoff-run
+   PASS dbf signoff-fourstate
+   PASS dbf signoff-clock
+   PASS dbf signoff-scan
+   PASS dbf signoff-floorplan
+   PASS dbf signoff-views
+   PASS dbf_eco signoff-run
+   PASS dbf_eco signoff-fourstate
+   PASS dbf_eco signoff-clock
+   PASS dbf_eco signoff-scan
+   PASS dbf_eco signoff-views
+   make signoff: 0 of 14 steps failed (base rels, revision B rele)
+
+It took 63 minutes. Both whole runs applied 862 rules with the extra rule sets and compared the lock
+and the record.
 
 The floorplan check was corrected after that run (commit 1e56e7d): a clean CI placement failed it
 on a W write-data register that repair's buffers had left on a net of one W alone, while its

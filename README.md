@@ -8,12 +8,17 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design, run rels](runs/rels_routed.png)
 
-**Status: release 1.0.1, both revisions signed off, from commit 42f9443.** `make signoff`
-rebuilds the base (`rels`) and revision B on it (`rele`), signs off both and runs the project's
-own checks on both. Two clean checkouts built the release with it and gave the same GDS digest
-for every run. `signoff run --release` printed `SIGNOFF PASS dbf: 31 passed` on `rels` and
-`SIGNOFF PASS dbf_eco: 31 passed` on `rele`. The last steps of `make signoff` at that commit in a second clean checkout were still running when this was written; ECO equivalence and the frozen list comparison had passed. The record of the rebuild is
-`runs/release_1_0_1.rst`.
+**Status: release 1.0.1, both revisions signed off, from commit 42f9443.** `make signoff` rebuilds
+the base (`rels`) and revision B on it (`rele`), signs off both and runs the project's own checks on
+both. Two clean checkouts built the release with it and gave the same GDS digest for every run.
+`signoff run --release` printed `SIGNOFF PASS dbf: 31 passed` on `rels` and `SIGNOFF PASS dbf_eco:
+31 passed` on `rele`. The last steps of `make signoff` (`make signoff-steps`) at that commit, in the
+second clean checkout, printed `SIGNOFF PASS dbf: 32 passed` and `SIGNOFF PASS dbf_eco: 32 passed`
+in their whole runs with the kit's extra DRC rules, and ended `make signoff: 0 of 14 steps failed`.
+The record of the rebuild is `runs/release_1_0_1.rst`. Later commits change only records, documents
+and the project's floorplan check, which a clean CI placement showed to be wrong about registers
+that repair's buffers left on a net of one W memory (row Q12 of the review); the corrected check
+passes on `rels`.
 
 ## Release 1.0.1
 
@@ -21,7 +26,7 @@ Every figure is from the sign-off runs of `rels` and `rele` at commit 42f9443 un
 
 | Target | Base `dbf` (run `rels`) | Revision B `dbf_eco` (run `rele`) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS with `--release`, 31 checks; whole run with the extra DRC rules passed 29 checks and failed only the views fault, since fixed (record run) | SIGNOFF PASS with `--release`, 31 checks; whole run 30 passed (record run) |
+| Sign-off | SIGNOFF PASS with `--release`, 31 checks; whole run with the extra DRC rules: SIGNOFF PASS, 32 checks | SIGNOFF PASS with `--release`, 31 checks; whole run with the extra DRC rules: SIGNOFF PASS, 30 checks in the record run, 32 in `make signoff` |
 | Setup at slow | +0.212 ns (shift mode +0.572 ns) | +0.097 ns (`beam_ready`); beam outputs +1.771 ns against 3.93 ns; shift mode +0.572 ns |
 | Hold at fast | +0.047 ns, every corner and mode met | +0.048 ns, every corner and mode met |
 | Slew, capacitance, fanout, clock slew | no pin over at any corner or mode; clock slew 75.1 ps | no pin over at any corner or mode; clock slew 75.1 ps |
@@ -30,12 +35,12 @@ Every figure is from the sign-off runs of `rels` and `rele` at commit 42f9443 un
 | Static IR VDD / VSS | 0.234% / 0.168% | 0.234% / 0.168% |
 | Power (workload, typical) | 80.44 mW | 80.39 mW |
 | Clock insertion / skew (slow) | 2.262 ns / 0.375 ns | the base's tree, unchanged (frozen check) |
-| Scan, four-state, floorplan | six chains of 1,028 flops flushed, four-state run and floorplan check pass | equivalence proven, frozen list equal to the committed one; the rest running |
+| Scan, four-state, floorplan | six chains of 1,028 flops flushed, four-state run and floorplan check pass | six chains flushed, four-state run passes; equivalence proven, frozen list equal to the committed one |
 | Changes against the base | | 136 of 66,514 cells changed (limit 2,660), frozen list generated and compared, equivalence proven |
 | Hand-off views | `views/dbf`: both modes, stand-alone SDCs, views check passes | `views/dbf_eco`, the same |
 | Repeatability | GDS SHA-256 51a49c4415e8c148... in both clean checkouts | b492e59b15a6e8b8... in both |
 
-What release 1.0.1 changed, each at its cause (`runs/release_1_0_1.rst`, rows Q1 to Q11 of
+What release 1.0.1 changed, each at its cause (`runs/release_1_0_1.rst`, rows Q1 to Q12 of
 `doc/design_review.rst`): placement and global route use wire parasitics fitted to the routed
 block's extraction, so the routed database read +0.086 ns against +0.101 ns at global route;
 synthesis keeps the bank pairs' registers apart; the C memories' pin cells stand below their pins;
