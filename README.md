@@ -157,6 +157,7 @@ global placement, `signoff run --early` on the placed database, and the floorpla
 | `make signoff` | From a clean checkout: the base to GDS (`rel`), three rounds of repair on the routed database (`relr` to `relrrr`, a round with nothing to repair keeps its database), the pin buffer stage (`relf`), the scan enable stage (`rels`), revision B's ECO on it (`rele`), the views of both, `signoff` and the project's own checks on both, and one summary line; it fails if any step fails. About four hours on this machine |
 | `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
 | `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
+| `make power-table RUN=rels` | Power of a signed-off run by class and by unit from sign-off's per-instance power (`runs/power_rels.txt`) |
 | `make route-repair RUN=relr` | One round of repair on the routed database of the run named without its last `r`, with that run's extracted parasitics (`make spef`); `ROUTE_REPAIR_STEPS=pins` or `scan` runs the pin buffer or scan enable stage instead |
 | `make power-sources RUN=f3` | Writes the sign-off feed points of the run's grid for `signoff/dbf.toml` |
 | `make early` | `signoff --early` on the latest placed database |
