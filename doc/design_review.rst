@@ -423,13 +423,13 @@ of release 1.0.1 in ``runs/``).
      - ``make check-views`` on the committed views of ``rels``: every port group within 0.0 ps of the
        flat block in the netlist session; sign-off's views fault on ``rels``
    * - Q12
-     - A clean CI placement failed the floorplan check on ``u_weights.wdata_q[19]``, 280 um outside
-       W1's pin channel. The register is W's shared write data, which the floorplan leaves to
-       placement, but repair had buffered its net so that it drove W1's pin alone, and the check
-       took it for a W1 pin register.
+     - Clean CI placements failed the floorplan check on ``u_weights.wdata_q[19]``, 280 um outside
+       W1's pin channel, and on a ``mux2_1`` 370 um outside it. The register is W's shared write
+       data, which the floorplan leaves to placement, but repair had buffered its net so that it
+       drove W1's pin alone. The mux is logic, while the rule names registers and ties only.
      - low
-     - The check leaves out a register whose output still reaches the other memory through repair's
-       buffers, as the floorplan would have found it.
+     - The check holds registers and ties alone to the channel, as its rule says, and leaves out a
+       register whose output still reaches the other memory through repair's buffers.
      - The failing CI placement passes, ``rels`` passes, and the check's twelve negative cases still
        fail (``make selftest-floorplan``)
 

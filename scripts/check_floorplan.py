@@ -524,7 +524,7 @@ class Check:
                 cells.update(inst for inst in insts if inst != macro)
             for name in sorted(cells):
                 master, x, y, orient = places[name]
-                if REPEATER_CELLS.match(master) or x is None:
+                if not re.match(r"sg13g2_(s?df|dl|tie)", master) or x is None:
                     continue
                 # A register whose output reaches another memory through repair's buffers is shared,
                 # as the floorplan found it before repair split its net.
