@@ -210,10 +210,11 @@ revisions, the whole sign-off runs with the extra DRC rules and the project's ow
 It took 63 minutes. Both whole runs applied 862 rules with the extra rule sets and compared the lock
 and the record.
 
-The floorplan check was corrected after that run (commit 1e56e7d): a clean CI placement failed it
-on a W write-data register that repair's buffers had left on a net of one W alone, while its
-output still reaches the other W. The corrected check passes on ``rels``, and its twelve negative
-cases still fail.
+The floorplan check was corrected after that run (commits 1e56e7d and f3cc3e0): clean CI
+placements failed it on a W write-data register that repair's buffers had left on a net of one W
+alone, while its output still reaches the other W, and on a ``mux2_1``, which the rule (registers
+and ties) does not name. The corrected check passes on ``rels``, and its twelve negative cases
+still fail.
 
 DRC of the released GDS
 -----------------------

@@ -16,9 +16,8 @@ both. Two clean checkouts built the release with it and gave the same GDS digest
 second clean checkout, printed `SIGNOFF PASS dbf: 32 passed` and `SIGNOFF PASS dbf_eco: 32 passed`
 in their whole runs with the kit's extra DRC rules, and ended `make signoff: 0 of 14 steps failed`.
 The record of the rebuild is `runs/release_1_0_1.rst`. Later commits change only records, documents
-and the project's floorplan check, which a clean CI placement showed to be wrong about registers
-that repair's buffers left on a net of one W memory (row Q12 of the review); the corrected check
-passes on `rels`.
+and the project's floorplan check, which clean CI placements showed to hold cells other than its
+rule names to the W channels (row Q12 of the review); the corrected check passes on `rels`.
 
 ## Release 1.0.1
 
