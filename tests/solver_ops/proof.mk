@@ -17,3 +17,15 @@ row-unit-proof-selftest:
 	elif ! grep -q "proof did fail" build/row_unit_proof_bit5.log; then \
 	  echo "FAIL row-unit-proof-selftest: the run with bit 5 forced stopped for another reason"; exit 1; \
 	else echo "PASS row-unit-proof-selftest: the proof fails with bit 5 forced"; fi
+
+# Search of the solver model for the largest alignment shift of a nonzero product (mutant 26 shows
+# only above 63), with its planted factor
+.PHONY: align-reach align-reach-selftest
+ALIGN_REACH_JOBS ?= 4
+
+align-reach:
+	@mkdir -p build
+	$(PYTHON_EXE) tests/solver/align_reach.py --jobs $(ALIGN_REACH_JOBS) | tee build/align_reach.txt
+
+align-reach-selftest:
+	$(PYTHON_EXE) tests/solver/align_reach.py --self-test
