@@ -184,13 +184,25 @@ stage that carried the name of another buffer (row P10 of the review).
 ``make clock-check`` on ``relt`` passed (insertion 2.970 ns, skew 0.494 ns at slow). Revision B
 keeps its beam output margin (+1.706 ns against +1.771 ns in release 1.0.1).
 
+``make signoff-steps`` at commit 327bd7f, in the same checkout, passed all 14 steps: revision B's
+ECO, its equivalence and frozen-list check, and on each revision the whole sign-off run, the
+four-state run, the clock check, the scan flush, the floorplan check (base) and the view check.
+Both whole runs end SIGNOFF OPEN, with 31 checks passed and mutants open on its pending row
+(``runs/signoff_1_1.txt``)::
+
+   SIGNOFF OPEN dbf (not signed off): 31 passed; open: mutants; not applicable: frozen, levels
+   SIGNOFF OPEN dbf_eco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+   make signoff: 0 of 14 steps failed (base relt, revision B rele)
+
+DRC took about 65 minutes of each run. The figures of these runs equal the recorded ones above, and
+revision B's shift-mode setup reads +0.503 ns.
+
 What failed or went unchecked
 -----------------------------
 
-* The whole sign-off of both revisions (``make signoff-steps`` at commit 14385a7, with DRC, LVS,
-  the gate-level runs, equivalence, the lock and the own checks) was running when this record was
-  written. The README's status gives its result.
-* Mutants stay under the bar (25 of 30) and are listed as pending, with each survivor's reason.
+* Mutants stay under the bar (25 of 30, against 26) and are listed as a pending 'tool:' row with
+  each survivor's reason. The mutant run decides none of the five survivors (each proof ends with
+  an empty log under its 20-second CPU limit), so release 1.1 is SIGNOFF OPEN, not SIGNOFF PASS.
 * The placement of a fresh run is not repeatable until the tie order fix of branch ``tie-order``
   is taken, and the pin stage still names nets and buffers from separate counts.
 * ``relt`` was made by ``make route-repair`` in the release checkout, not by an uninterrupted

@@ -97,3 +97,16 @@ selftest-floorplan:
 	  { grep "SELF-TEST FAIL" $(SELFTEST)/floorplan.log; \
 	    echo "FAIL floorplan: a bad layout was not failed by name (see $(SELFTEST)/floorplan.log)"; exit 1; }
 	@echo "PASS floorplan: $$(grep -c 'SELF-TEST PASS' $(SELFTEST)/floorplan.log) expected failures seen, each by name"
+
+# Icarus reads some known expressions as unknown in $isunknown, which stops the testbench at its
+# first beam beat there. This prints both simulators' answers side by side.
+.PHONY: icarus-isunknown
+ICARUS_BUILD ?= build/checks/icarus
+icarus-isunknown:
+	@mkdir -p $(ICARUS_BUILD)
+	iverilog -g2012 -o $(ICARUS_BUILD)/isunknown_width.vvp tests/fourstate/isunknown_width.sv
+	vvp -n $(ICARUS_BUILD)/isunknown_width.vvp > $(ICARUS_BUILD)/icarus.txt
+	verilator --binary -Wno-fatal --Mdir $(ICARUS_BUILD)/verilator tests/fourstate/isunknown_width.sv > $(ICARUS_BUILD)/verilator_build.log
+	$(ICARUS_BUILD)/verilator/Visunknown_width | grep -v '^-' > $(ICARUS_BUILD)/verilator.txt
+	@echo "expression (Icarus, then Verilator)"
+	@awk '{print $$NF}' $(ICARUS_BUILD)/verilator.txt | paste -d' ' $(ICARUS_BUILD)/icarus.txt -

@@ -8,16 +8,16 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design of release 1.1, run rels](runs/rels_1_1_routed.png)
 
-**Status: release 1.1 (power recovery), base `relt` and revision B `rele`; its last sign-off steps
-are running.** `make signoff` in a clean checkout built the base through `rels` (layout stages at
-commit 9858aa0), and the clock stage `relt`, revision B `rele`, their views, frozen list and record
-followed in the same checkout at commits 24f06ff to 14385a7. Sign-off of the timing, layout and
-power groups passed on both (16 and 17 checks). `make signoff-steps` at commit 14385a7, whose whole
-sign-off runs include DRC, LVS, the gate-level runs and the lock, is the last step; until its
-result is entered here, release 1.0.1 (commit 42f9443, below) is the fully signed-off release.
-Mutants stay under the bar on a pending 'tool:' row (one survivor is equivalent, which the mutant
-run could not decide), so sign-off's verdict on release 1.1 can be SIGNOFF OPEN at best and the
-release is not signed off in the sense of SIGNOFF PASS. The tool row is to be tried again.
+**Status: release 1.1 (power recovery), base `relt` and revision B `rele`, SIGNOFF OPEN on both with
+mutants as the only open check, on a pending 'tool:' row.** `make signoff-steps` at commit 327bd7f,
+in the clean checkout where `make signoff` built the layouts, passed all 14 steps. Sign-off's
+verdict is SIGNOFF OPEN on both revisions: 31 checks passed on each (DRC, LVS, gate-level runs,
+equivalence, the lock and the record among them), and the only open check is mutants, at 25 of 30
+against the bar of 26 (`runs/signoff_1_1.txt`). The mutant run decides none of its five survivors,
+although survivor 31 is equivalent by our own proof and survivor 25 by a reading of the RTL, so
+release 1.1 is not SIGNOFF PASS, and release 1.0.1 (commit 42f9443, below) stays the last release
+with that verdict. The layout stages of the base ran at commit 9858aa0 and the clock stage `relt` at
+24f06ff. Figures below come from those runs.
 
 ## Release 1.1
 
@@ -26,7 +26,9 @@ group, the covariance pass reads only the bank pairs that a round uses, and 31 c
 clock to 1,730 registers that load seldom (memory captures, write data, settings, steering
 assembly, output ring entries, lane hold registers). Each change, its reason in the power table of
 release 1.0.1 and its tests are in rows 15 to 19 and P1 to P9 of `doc/design_review.rst`, and the
-record is `runs/release_1_1.rst`.
+record is `runs/release_1_1.rst`. The RTL of release 1.1 is that of commit f445f80. Its layouts were
+built at commits 9858aa0 (base through `rels`) and 24f06ff (`relt`, `rele`), and its whole sign-off
+ran at 327bd7f. No RTL, constraint or flow file has changed since 24f06ff.
 
 | Target | Specification | Base `relt` | Revision B `rele` |
 |---|---|---|---|
@@ -41,87 +43,17 @@ record is `runs/release_1_1.rst`.
 | Routed against global route | within about 0.2 ns | -0.031 ns extracted on `rel` against +0.124 ns after global-route repair; one round closed it | |
 | Block / solver cycles | at most 6,374 / 1,100 | 6,221 / 954, outputs bit-exact | 6,221 / 954 |
 | Coverage | at least 98.6% lines, 98.2% branches | 98.643% / 98.248% | |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open, below), control 95% | |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | the same draw |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed, mutants open (`make signoff-steps` at 327bd7f) | SIGNOFF OPEN, 31 passed, mutants open |
 | Four lanes | the workload's outputs against the model | pass (block 3,601, solver 956 cycles), `make lanes4` | |
 | Memory reads per block | | banks 5,632 to 3,392, W 8,192 to 4,096, `make read-counts` | |
 
 Figures of `relt` and `rele` are from their sign-off runs with `--record` (timing, layout and power
-groups) in the release checkout, and the clock figures from `make clock-check`. The power by class
-before and after, with each change's saving, is in `runs/release_1_1.rst`: the gates saved 17.4
-mW on the clock network and the registers, the W read by group 2.9 mW and the bank read mask 1.5
-mW.
-
-## Release 1.0.1
-
-Every figure is from the sign-off runs of `rels` and `rele` at commit 42f9443 unless named.
-
-| Target | Base `dbf` (run `rels`) | Revision B `dbf_eco` (run `rele`) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release`, 31 checks; whole run with the extra DRC rules: SIGNOFF PASS, 32 checks | SIGNOFF PASS with `--release`, 31 checks; whole run with the extra DRC rules: SIGNOFF PASS, 30 checks in the record run, 32 in `make signoff` |
-| Setup at slow | +0.212 ns (shift mode +0.572 ns) | +0.097 ns (`beam_ready`); beam outputs +1.771 ns against 3.93 ns; shift mode +0.572 ns |
-| Hold at fast | +0.047 ns, every corner and mode met | +0.048 ns, every corner and mode met |
-| Slew, capacitance, fanout, clock slew | no pin over at any corner or mode; clock slew 75.1 ps | no pin over at any corner or mode; clock slew 75.1 ps |
-| DRC | clean: 862 rules with the kit's extra rule sets (whole run), 0 violations | clean: 862 rules with the extra rule sets (whole run) |
-| LVS, antennas | LVS clean (205,357 instances, SRAMs as the kit's black boxes), no antenna or routing fault | LVS clean, no antenna or routing fault |
-| Static IR VDD / VSS | 0.234% / 0.168% | 0.234% / 0.168% |
-| Power (workload, typical) | 80.44 mW | 80.39 mW |
-| Clock insertion / skew (slow) | 2.262 ns / 0.375 ns | the base's tree, unchanged (frozen check) |
-| Scan, four-state, floorplan | six chains of 1,028 flops flushed, four-state run and floorplan check pass | six chains flushed, four-state run passes; equivalence proven, frozen list equal to the committed one |
-| Changes against the base | | 136 of 66,514 cells changed (limit 2,660), frozen list generated and compared, equivalence proven |
-| Hand-off views | `views/dbf`: both modes, stand-alone SDCs, views check passes | `views/dbf_eco`, the same |
-| Repeatability | GDS SHA-256 51a49c4415e8c148... in both clean checkouts | b492e59b15a6e8b8... in both |
-
-What release 1.0.1 changed, each at its cause (`runs/release_1_0_1.rst`, rows Q1 to Q12 of
-`doc/design_review.rst`): placement and global route use wire parasitics fitted to the routed
-block's extraction, so the routed database read +0.086 ns against +0.101 ns at global route;
-synthesis keeps the bank pairs' registers apart; the C memories' pin cells stand below their pins;
-the flow's repair no longer chases `scan_en` setup at the functional period, and a last route stage
-sizes the scan enable tree to the shift mode's budget instead; global placement runs on one thread
-and the GDS carries no dates, so a rebuild repeats exactly; another route stage buffers load pins
-left over their slew limit; revision B moves the port repeaters with the port flops; the view SDCs
-stand alone and the views carry the shift mode.
-
-## Release 1.0
-
-Release 1.0 signed off runs `f3ru` and `e6` from commit bbc0c98 with `--release` (record
-`runs/release.rst`). Its base took five repair rounds with the script changing between them, and
-no committed command rebuilt it. Release 1.0.1 replaces it.
-
-## Targets and results
-
-Figures are from run `rels` (the base) at commit 42f9443 unless named.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup | 140 MHz (7.142 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.21 ns | +0.212 ns (shift mode +0.572 ns) | sign-off on `rels` |
-| Hold | at the fast corner, 50 ps uncertainty | +0.047 ns, every corner and mode met | sign-off on `rels` |
-| Recovery and removal | met | recovery +1.137 ns at slow | sign-off on `rels` |
-| Block cycles (D = 4, four beams) | at most 6,374 | 6,221 | bench `workload` |
-| Supported sample rate | follows from the block cycles | 5.76 MS/s per channel (140 MHz x 256 / 6,221) | bench `workload` |
-| Solver cycles | at most 1,100 | 954 (schedule 951 + drain 3) | bench `workload` |
-| Standard cells | about 31,000 (size check: at most 93,000) | 54,453 cells in the size check (buffers and ties aside), 6,168 flip-flops | synthesis, sign-off |
-| Outline | rectangle, 1.6:1, 52% utilization; die at most 3,520,000 um2, aspect 1.58 to 1.62 | die 2,352.96 x 1,470.42 um (3,459,839 um2, 1.600); core 3.352 mm2 | sign-off goals |
-| Clock insertion | at most 3.0 ns | 2.262 ns slow, 1.495 typ, 1.076 fast | `make clock-check` on `rels` |
-| Clock skew | at most 0.6 ns | 0.375 ns slow, 0.276 typ, 0.223 fast | `make clock-check` on `rels` |
-| Clock slew | at most 150 ps at typical | 75.1 ps worst, no pin over | sign-off on `rels` |
-| Slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode | sign-off on `rels` |
-| Antennas | clean | clean | sign-off on `rels` |
-| Global routing | no overflow before detailed routing | no overflow on any layer | `rel` |
-| Routed against global route | | +0.086 ns extracted against +0.101 ns at global route | `rel` |
-| Static IR drop | at most 3% per rail | 0.234% VDD, 0.168% VSS, fed at the assumed top-level crossings | sign-off on `rels` |
-| Power | | 80.44 mW on the `workload` run at the typical corner | sign-off on `rels` |
-| Routing, LVS | clean | no open or short; LVS clean (205,357 instances, SRAMs as the kit's black boxes) | sign-off on `rels` |
-| DRC | clean | clean, 862 rules with the kit's extra rule sets in the whole run; the release run applies the main ones | sign-off on `rels` |
-| Metal density | after fill, at the top level | block's own density per layer in `doc/integration.rst` (Metal1 25.8% to Metal5 6.5%) | `make density` on `rels` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set in `flow/`, checked by `make check-floorplan` | `rels` |
-| Scan | six chains balanced within one flop | six chains of 1,028 flops, each flushed | `make scan-flush` on `rels` |
-| Hand-off views | LEF, Liberty, SDC, scan chains, netlist, GDS, SPEF | `make views`: Liberty in functional mode at three corners and shift mode at two, stand-alone SDCs; the views check passes | `rels`, `rele` |
-| Revision B | both revisions signed off | SIGNOFF PASS, 30 checks (whole run) on `rele` (ECO on `rels`): 136 of 66,514 cells changed (limit 2,660), frozen list generated and compared, equivalence proven, beam outputs +1.771 ns (`beam_ready` +0.097 ns) | `runs/release_1_0_1.rst` |
-| Repeatability | one `make signoff` from a clean checkout | two clean checkouts gave the same GDS for `rels` and `rele` | `runs/release_1_0_1.rst` |
-
-The block is one flat level, so flat timing across a hierarchy does not apply. The cell count is
-above the estimate of 31,000 at either lane count: two lanes, the nearer, give about 54,000 logic
-cells, of which the solver takes about 24,000 (`doc/design_review.rst`, O1).
+groups) in the release checkout, and the clock figures from `make clock-check`. The whole sign-off
+runs of `make signoff-steps` at commit 327bd7f read the same setup, hold and power figures, and
+revision B's shift-mode setup there is +0.503 ns. The power by class before and after, with each
+change's saving, is in `runs/release_1_1.rst`: the gates saved 17.4 mW on the clock network and the
+registers, the W read by group 2.9 mW and the bank read mask 1.5 mW.
 
 ## Closed and open
 
@@ -134,22 +66,30 @@ revision B's ECO with its generated frozen list and equivalence, and the hand-of
 revisions in both modes with their check. For release 1.1: the power table of release 1.0.1, the
 three RTL changes with the specification's text and review rows, the four-lane run, the own gate
 checks beside the locked testbench, the base `relt` and revision B `rele` with their views,
-frozen list and record, and the power, clock and timing figures above.
+frozen list and record, the power, clock and timing figures above, and the whole sign-off of both
+revisions (all 14 steps of `make signoff-steps`, with mutants the only open check).
 
 Open:
-- Release 1.1's whole sign-off (`make signoff-steps` at commit 14385a7) was running when this was
-  written; its result is entered in the status above when it ends.
-- Mutants are under the bar at 25 of 30 (83.3%, bar 85%), listed as pending in `signoff/pending`.
-  The survivors are 4 (a lane gate's test enable stuck at 0) and 10 (C1's capture enable stuck at
-  1), which change only which clock edges reach registers that load the same word, since every
-  gated register keeps its load enable; `make gates` catches both beside the locked testbench.
-  Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33) is equivalent, because
-  that compare reads only the bits above bit 4; `make row-unit-proof` proves it with Yosys SAT, while
-  the mutant run's own proof stopped without a verdict, so the pending row is a 'tool:' row and
-  without survivor 31 the run catches 25 of 29 (86.2%). Survivors 25 (`norm_fixed` without its reset,
-  never read before it is loaded) and 26 (the solver's alignment clamp, reached only by shifts
-  above 63, which no search found) are those of release 1.0. The control draw catches 19 of 20;
-  its survivor 99 (a captured settings load stuck at 1) is caught by `make gates` too.
+- Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
+  'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
+  the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
+  change only clock edges are not set aside. The row was tried again with signoff 1.6d, with the
+  same draw and verdicts. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
+  is equivalent, since that compare reads only the bits above bit 4, and `make row-unit-proof`
+  proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent by a reading
+  of the RTL, for which we have no proof of our own: it is read only while `norm_stage` is high,
+  and `norm_stage` is reset and rises only in the cycle after the capture that loads `norm_fixed`.
+  Survivors 4 (the clock gate wrapper's test enable stuck at 0) and 10 (C1's capture enable stuck
+  at 1) change only which clock edges reach registers that load the same word, because every gated
+  register keeps its load enable and the macro holds its output between reads; `make gates`
+  catches both beside the locked testbench, which sees the ports only. Survivor 26 (the FMAC and
+  BMAC alignment clamp at 63 replaced by 0) shows only for a product shifted by more than 63, and
+  `make align-reach` found at most 30 over 200 scenes of the solver model (`runs/align_reach.txt`),
+  so we found no input for a bench case. The control draw catches 19 of 20; its survivor 99 (a
+  captured settings load stuck at 1) is caught by `make gates` too.
+- The release layouts were made stage by stage in one clean checkout, with the targets that `make
+  signoff` runs, while the clock stage was being added. No uninterrupted `make signoff` at one
+  commit has run since then; it would take about six hours on this machine.
 - A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
   the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
   the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
@@ -161,8 +101,15 @@ Open:
   `buf_1` until the scan stage sizes it (383 cells resized in `rels`).
 - The W memories' shared write registers are placed in the south strip, below the bank row, while
   the solver that loads them is above it. Their gated branch is the latest of the tree.
-- The testbench does not run in Icarus: at either lane count it stops at cycle 8,548 with an
-  unknown beam beat, on release 1.0.1's RTL as well, while Verilator and the gate-level runs pass.
+- The testbench does not run in Icarus, and the cause is in the simulator. Icarus 12 and 13 read
+  a known expression whose width is not a multiple of 32 as unknown in `$isunknown`, so the
+  bench's check of the 36-bit beam beat fails at the first beat of every run (cycle 8,548 in the
+  workload). `make icarus-isunknown` shows it against Verilator on seven expressions. With that
+  one check split into its three fields, in a copy of the bench outside the repository, all 12
+  runs passed in Icarus with the same cycle counts. The bench is locked, so it stays as it is. The
+  same Icarus runs showed that W0 and W1 are read before their first write in 10 of the 12 runs;
+  those sums belong to beams without valid weights, whose beats the formatter sends as zero data
+  with the zero status.
 - `LANES` = 3 elaborates without an error, although the specification allows 2 and 4 only.
 - Verilator warns MULTIDRIVEN on the output ring and the captured settings, which are written per
   element from one `always_ff` each; the code is legal and the runs pass.
