@@ -41,7 +41,7 @@ include tests/lanes4/lanes4.mk
 # Clock gate, capture, register group and solver row result checks beside the testbench
 include tests/gates/gates.mk
 
-# The proof that mutant 31 is equivalent, and the search for mutant 26's clamp
+# The proofs that mutants 31 and 25 are equivalent, and the search for mutant 26's clamp
 include tests/solver_ops/proof.mk
 
 # Synthesis, with the cell count that the size check uses
@@ -256,7 +256,7 @@ signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(RESULTS)/6_final.odb
 
 # Every CI step runs, and the summary line counts them.
-CI_STEPS = ci-signoff fourstate lanes4 lanes4-selftest gates gates-selftest row-unit-proof row-unit-proof-selftest align-reach-selftest checks-selftest ci-flow early check-floorplan
+CI_STEPS = ci-signoff fourstate lanes4 lanes4-selftest gates gates-selftest row-unit-proof row-unit-proof-selftest norm-fixed-proof norm-fixed-proof-selftest align-reach-selftest checks-selftest ci-flow early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

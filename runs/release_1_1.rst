@@ -203,6 +203,9 @@ What failed or went unchecked
 * Mutants stay under the bar (25 of 30, against 26) and are listed as a pending 'tool:' row with
   each survivor's reason. The mutant run decides none of the five survivors (each proof ends with
   an empty log under its 20-second CPU limit), so release 1.1 is SIGNOFF OPEN, not SIGNOFF PASS.
+  Our own proofs show survivors 25 and 31 equivalent (``make norm-fixed-proof``, ``make
+  row-unit-proof``). Survivors 4 and 10 change only clock edges and are caught by ``make gates``,
+  and survivor 26 needs an alignment shift above 63, where ``make align-reach`` reached 30.
 * The placement of a fresh run is not repeatable until the tie order fix of branch ``tie-order``
   is taken, and the pin stage still names nets and buffers from separate counts.
 * ``relt`` was made by ``make route-repair`` in the release checkout, not by an uninterrupted

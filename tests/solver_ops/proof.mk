@@ -29,3 +29,20 @@ align-reach:
 
 align-reach-selftest:
 	$(PYTHON_EXE) tests/solver/align_reach.py --self-test
+
+# Equivalence of mutant 25 (norm_fixed without its reset), with a negative test on busy, whose
+# lost reset shows at once
+.PHONY: norm-fixed-proof norm-fixed-proof-selftest
+RESET_PROOF_BUILD ?= build/checks/reset_proof
+
+norm-fixed-proof:
+	tests/solver_ops/reset_proof.sh norm_fixed $(RESET_PROOF_BUILD)/norm_fixed
+
+norm-fixed-proof-selftest:
+	@mkdir -p $(RESET_PROOF_BUILD)
+	@if tests/solver_ops/reset_proof.sh busy $(RESET_PROOF_BUILD)/busy > $(RESET_PROOF_BUILD)_busy.txt 2>&1; then \
+	  echo "FAIL norm-fixed-proof-selftest: the proof passed for busy without its reset"; exit 1; \
+	elif [ "$$(grep -c '^FAIL reset-proof busy' $(RESET_PROOF_BUILD)_busy.txt)" != 2 ]; then \
+	  cat $(RESET_PROOF_BUILD)_busy.txt; \
+	  echo "FAIL norm-fixed-proof-selftest: busy did not fail both the induction and the run from reset"; exit 1; \
+	else echo "PASS norm-fixed-proof-selftest: busy without its reset fails both steps"; fi

@@ -14,10 +14,10 @@ in the clean checkout where `make signoff` built the layouts, passed all 14 step
 verdict is SIGNOFF OPEN on both revisions: 31 checks passed on each (DRC, LVS, gate-level runs,
 equivalence, the lock and the record among them), and the only open check is mutants, at 25 of 30
 against the bar of 26 (`runs/signoff_1_1.txt`). The mutant run decides none of its five survivors,
-although survivor 31 is equivalent by our own proof and survivor 25 by a reading of the RTL, so
-release 1.1 is not SIGNOFF PASS, and release 1.0.1 (commit 42f9443, below) stays the last release
-with that verdict. The layout stages of the base ran at commit 9858aa0 and the clock stage `relt` at
-24f06ff. Figures below come from those runs.
+although our own proofs show survivors 25 and 31 equivalent, so release 1.1 is not SIGNOFF PASS, and
+release 1.0.1 (commit 42f9443, below) stays the last release with that verdict. The layout stages of
+the base ran at commit 9858aa0 and the clock stage `relt` at 24f06ff. Figures below come from those
+runs.
 
 ## Release 1.1
 
@@ -76,9 +76,12 @@ Open:
   change only clock edges are not set aside. The row was tried again with signoff 1.6d, with the
   same draw and verdicts. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
   is equivalent, since that compare reads only the bits above bit 4, and `make row-unit-proof`
-  proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent by a reading
-  of the RTL, for which we have no proof of our own: it is read only while `norm_stage` is high,
-  and `norm_stage` is reset and rises only in the cycle after the capture that loads `norm_fixed`.
+  proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent too, because it
+  is read only while `norm_stage` is high, and `norm_stage` is reset and rises only in the cycle
+  after the capture that loads `norm_fixed`. `make norm-fixed-proof` proves it on the solver with
+  Yosys: `equiv_induct` shows that the solver and its copy without that reset never diverge once
+  every other named signal has agreed for two cycles, and a bounded run shows that they agree for
+  four cycles from reset, from a start of zeros with the copy's `norm_fixed` at 1.
   Survivors 4 (the clock gate wrapper's test enable stuck at 0) and 10 (C1's capture enable stuck
   at 1) change only which clock edges reach registers that load the same word, because every gated
   register keeps its load enable and the macro holds its output between reads; `make gates`
@@ -149,6 +152,9 @@ at global placement, `signoff run --early` on the placed database, and the floor
 | `make lanes4`, `make lanes4-selftest` | The testbench's `workload` run with `dbf` at four lanes against the model, and its two negative tests |
 | `make gates`, `make gates-selftest` | Checkers bound into `dbf` beside the locked testbench: every clock gate open with `scan_mode` high, each memory capture clocked only after a read, gated register groups clocked and changed only where they load, the solver's row result; and seven planted faults that must each fail by name |
 | `make row-unit-proof`, `make row-unit-proof-selftest` | Yosys SAT proof that mutant 31 (bit 4 of the solver's `forward_unit` forced high in its compare with -33) is equivalent, which stands in for the mutant run's undecided proof, and its failure with bit 5 forced |
+| `make norm-fixed-proof`, `make norm-fixed-proof-selftest` | Yosys proof that mutant 25 (the solver's `norm_fixed` without its reset) is equivalent (`equiv_induct` and four cycles from reset), and its failure in both steps for `busy` without its reset |
+| `make align-reach`, `make align-reach-selftest` | The largest alignment shift of a nonzero product that a search of the solver model reaches (mutant 26 shows only above 63, `runs/align_reach.txt`), and a planted factor that must exceed 63 |
+| `make icarus-isunknown` | Icarus's and Verilator's `$isunknown` on seven known expressions |
 | `make read-counts` | Memory accesses per block and clock gate duty in the `workload` run, against release 1.0.1's RTL (`runs/read_counts.txt`) |
 | `make -C tests/solver` | The solver's unit bench against its model |
 | `python3 model/gen_cases.py` | Regenerates the bench vectors in `tests/cases/` |
