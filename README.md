@@ -73,8 +73,8 @@ Open:
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
   'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
   the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
-  change only clock edges are not set aside. The row was tried again with signoff 1.6d, with the
-  same draw and verdicts. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
+  change only clock edges are not set aside. The row was tried again with signoff 1.6d twice, the second time on a
+  new machine at commit afd9c20 (`runs/mutants_retry_1_1.txt`), with the same draw and verdicts. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
   is equivalent, since that compare reads only the bits above bit 4, and `make row-unit-proof`
   proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent too, because it
   is read only while `norm_stage` is high, and `norm_stage` is reset and rises only in the cycle
@@ -92,7 +92,7 @@ Open:
   captured settings load stuck at 1) is caught by `make gates` too.
 - The release layouts were made stage by stage in one clean checkout, with the targets that `make
   signoff` runs, while the clock stage was being added. No uninterrupted `make signoff` at one
-  commit has run since then; it would take about six hours on this machine.
+  commit has run since then; it would take about seven hours on this machine.
 - A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
   the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
   the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
@@ -135,7 +135,7 @@ at global placement, `signoff run --early` on the placed database, and the floor
 |---|---|
 | `make synth`, `make floorplan`, `make place` | The flow in `build/flow` (OpenROAD-flow-scripts with the settings in `flow/`) |
 | `make route`, `make finish`, `make gds`, `make views` | Clock tree and routing to the final database, the GDS, and the hand-off views in `build/views` |
-| `make signoff` | From a clean checkout: the base to GDS (`rel`), three rounds of repair on the routed database (`relr` to `relrrr`, a round with nothing to repair keeps its database), the pin buffer stage (`relf`), the scan enable stage (`rels`), the clock stage (`relt`), revision B's ECO on it (`rele`), the views of both, `signoff` and the project's own checks on both, and one summary line; it fails if any step fails. About four hours on this machine |
+| `make signoff` | From a clean checkout: the base to GDS (`rel`), three rounds of repair on the routed database (`relr` to `relrrr`, a round with nothing to repair keeps its database), the pin buffer stage (`relf`), the scan enable stage (`rels`), the clock stage (`relt`), revision B's ECO on it (`rele`), the views of both, `signoff` and the project's own checks on both, and one summary line; it fails if any step fails. About seven hours on this machine: release 1.1's layout stages took about five (`runs/release_1_1.rst`), and each revision's sign-off run over an hour, most of it DRC, the two side by side |
 | `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
 | `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
 | `make power-table RUN=rels` | Power of a signed-off run by class and by unit from sign-off's per-instance power (`runs/power_rels.txt`) |
