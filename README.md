@@ -128,8 +128,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants`, the four-state run,
 the four-lane run of the workload and the gate checks beside the testbench with their planted
 faults, the negative tests of the project's own checks, the flow through placement with its checks
-at global placement, `signoff run --early` on the placed database, and the floorplan check. It took
-31 minutes in a clean checkout at commit c3e8a18 (10 steps passed).
+at global placement, `signoff run --early` on the placed database, and the floorplan check. `.ci/run`
+took 18 minutes in a clean clone of commit 73c5868 with an empty HOME (15 steps passed).
 
 | Command | What it does |
 |---|---|
