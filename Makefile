@@ -4,9 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
 
-# Every flow run uses six threads, whatever the caller asks. Detailed routing and repair give
+# Every flow run uses twelve threads, whatever the caller asks. Detailed routing and repair give
 # another layout at another thread count, and a rebuild must repeat the released one.
-FLOW_THREADS = 6
+FLOW_THREADS = 12
 
 # A run's own folder: make place RUN=density55. A trial at another lane count gets one by default.
 LANES ?=
@@ -82,7 +82,7 @@ check-floorplan:
 	@mkdir -p $(REPORTS)
 	$(ORFS) print-settings > $(REPORTS)/floorplan_settings.txt
 	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_DB) --settings $(REPORTS)/floorplan_settings.txt \
-	  --pending signoff/pending
+	  --revision $(if $(filter dbf_eco,$(REVISION)),eco,base) --pending signoff/pending
 
 # The longest nets' placed half-perimeter against their global routes: make net-detours RUN=f3
 net-detours:
@@ -171,13 +171,13 @@ include scripts/views.mk
 # the views of both, and sign-off and the project's own checks on both. Each round times its
 # database with the parasitics extracted from the one before. Every step runs, each step's result
 # goes into $(SIGNOFF_STEPS_FILE), and the target fails if any failed.
-signoff: RUN = rel
+signoff: RUN = r12
 FINAL_RUN ?= $(RUN)t
 ECO_RUN ?= $(RUN)e
 SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
 SIGNOFF_STEPS_FILE = build/flow/signoff_$(RUN)_steps.txt
 BASE_STEPS = signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan signoff-views
-ECO_STEPS = eco-equiv eco-frozen-check signoff-run signoff-fourstate signoff-clock signoff-scan signoff-views
+ECO_STEPS = eco-equiv eco-frozen-check signoff-run signoff-fourstate signoff-clock signoff-scan signoff-floorplan signoff-views
 signoff:
 	@mkdir -p build/flow
 	@rm -f $(SIGNOFF_STEPS_FILE)
@@ -190,8 +190,8 @@ signoff:
 	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)s ROUTE_REPAIR_STEPS=clock
 	$(MAKE) --no-print-directory signoff-steps RUN=$(RUN)
 
-# The steps after the base's layout, on its final run: make signoff-steps RUN=rel
-signoff-steps: RUN = rel
+# The steps after the base's layout, on its final run: make signoff-steps RUN=r12
+signoff-steps: RUN = r12
 signoff-steps:
 	@mkdir -p build/flow
 	@rm -f $(SIGNOFF_STEPS_FILE)
@@ -253,7 +253,7 @@ signoff-scan:
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(RESULTS)/6_final.v
 
 signoff-floorplan:
-	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(RESULTS)/6_final.odb REVISION=$(REVISION)
 
 # Every CI step runs, and the summary line counts them.
 CI_STEPS = ci-signoff fourstate lanes4 lanes4-selftest gates gates-selftest row-unit-proof row-unit-proof-selftest norm-fixed-proof norm-fixed-proof-selftest align-reach-selftest checks-selftest ci-flow early check-floorplan

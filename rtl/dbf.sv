@@ -480,7 +480,6 @@ module dbf #(
   // DAC bus
   dbf_dac_pipe u_dac_pipe (
     .clk(clk),
-    .rst_n(core_rst_n),
     .dac_in(dac_in),
     .dac_out(dac_out)
   );

@@ -1,7 +1,8 @@
-// DAC bus crossing: two register stages, the first placed in the east zone and the second in the west
+// DAC bus crossing: two register stages, the first placed in the east zone and the second in the
+// west. The block never reads the bus, and a reset of the beamformer must not interrupt the
+// transmitted waveform, so neither stage has a reset.
 module dbf_dac_pipe (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic [127:0] dac_in,
   output logic [127:0] dac_out
 );
@@ -9,14 +10,9 @@ module dbf_dac_pipe (
   logic [127:0] stage1_q;
   logic [127:0] stage2_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_q <= '0;
-      stage2_q <= '0;
-    end else begin
-      stage1_q <= dac_in;
-      stage2_q <= stage1_q;
-    end
+  always_ff @(posedge clk) begin
+    stage1_q <= dac_in;
+    stage2_q <= stage1_q;
   end
 
   assign dac_out = stage2_q;

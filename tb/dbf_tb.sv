@@ -96,6 +96,7 @@ module dbf_tb;
   logic [35:0] stalled_beat = '0;
   logic [127:0] dac_last = '0;
   logic [127:0] dac_before = '0;
+  int dac_driven = 0;
   int block_ends[$];
   int block_cycles_worst = 0;
   int solver_cycles_worst = 0;
@@ -240,9 +241,13 @@ module dbf_tb;
     if ($isunknown(elem_ready) || $isunknown(beam_valid)) begin
       fail("elem_ready or beam_valid unknown");
     end
+    // DAC bus two cycles late in every cycle, in reset too
+    if (dac_driven >= 2 && dac_out !== dac_before) begin
+      fail($sformatf("dac_out %032h, expected %032h", dac_out, dac_before));
+    end
+
     if (!rst_n) begin
       if (elem_ready || beam_valid) fail("elem_ready or beam_valid high during reset");
-      if (dac_out != '0) fail("dac_out not zero during reset");
       return;
     end
     if (beam_valid && $isunknown({beam_status, beam_index, beam_data})) fail("beam beat unknown");
@@ -259,15 +264,6 @@ module dbf_tb;
       if (cycle == release_cycle + 3 && !elem_ready) begin
         fail("elem_ready still low in the cycle after the logic leaves reset");
       end
-    end
-
-    // DAC bus: exactly two cycles late once both registers have left reset
-    if (cycle >= release_cycle + 5) begin
-      if (dac_out !== dac_before) begin
-        fail($sformatf("dac_out %032h, expected %032h", dac_out, dac_before));
-      end
-    end else if (dac_out != '0 && dac_out !== dac_before) begin
-      fail($sformatf("dac_out %032h after reset, expected 0 or %032h", dac_out, dac_before));
     end
 
     // A waiting beat stays as it is
@@ -471,6 +467,7 @@ module dbf_tb;
       dac_before = dac_last;
       dac_last = dac_next;
       dac_in = dac_next;
+      dac_driven++;
       beam_ready = next_beam_ready();
       coin = random32();
       elem_valid = 1'b0;
