@@ -43,13 +43,13 @@ depends combinationally on an input in the same cycle.
 Reset
 -----
 
-``rst_n`` low resets every register of the block at once. The release goes through a two-stage
-synchroniser, so the logic leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises.
-The minimum reset pulse is 4 cycles of ``clk``. While the logic is in reset ``elem_ready`` and
-``beam_valid`` are low, so no beat moves in either direction. ``elem_ready`` first rises at the
-third rising edge of ``clk`` after ``rst_n`` rises, and a beat offered earlier, in the first cycle
-after the release for example, waits until then. The DAC bus is exact from the fifth cycle after
-the release on.
+``rst_n`` low resets every register of the block at once, except the two DAC stages, which have no
+reset, so the DAC bus passes through while ``rst_n`` is low too. The release goes through a
+two-stage synchroniser, so the logic leaves reset on the second rising edge of ``clk`` after
+``rst_n`` rises. The minimum reset pulse is 4 cycles of ``clk``. While the logic is in reset
+``elem_ready`` and ``beam_valid`` are low, so no beat moves in either direction. ``elem_ready``
+first rises at the third rising edge of ``clk`` after ``rst_n`` rises, and a beat offered earlier,
+in the first cycle after the release for example, waits until then.
 
 Reset does not clear the SRAMs. It clears everything that says whether their contents are usable:
 
@@ -87,7 +87,8 @@ A block is 256 snapshots, or 512 sample beats, counted from the last START. The 
 beat is beat 1 of gate 255.
 
 A configuration beat (``elem_cfg`` = 1) carries one register write. ``elem_data[95:92]`` holds the
-register code. Codes 5 to 15 are taken and ignored.
+register code. Codes 5 to 15 are taken and ignored. Bits outside the code and the register's fields
+are ignored.
 
 ==== ======== ========================================================== ==========
 Code Register Fields                                                     Reset
@@ -102,7 +103,8 @@ Code Register Fields                                                     Reset
 A steering vector holds eight complex elements of 16-bit I and Q in two's complement, where 16384
 stands for 1.0. It is written as four STEER beats. Part *p* carries element 2\ *p* in bits [31:0]
 and element 2\ *p* + 1 in bits [63:32], each with I in the upper and Q in the lower 16 bits.
-The parts may come in any order and may be separated by other beats.
+The parts may come in any order and may be separated by other beats. A part written again replaces
+the earlier one. Only a part for another beam, a commit and reset empty the assembly register.
 
 LOADING is in the units of the covariance sums, which are the plain sums of ``x_p conj(x_q)`` over
 the block's training snapshots in input LSBs. The solver applies the larger of LOADING and a floor
@@ -141,16 +143,17 @@ Bits    Field
 [19:18] DECIM code used for this block
 [23:20] Beam enables used for this block
 [27:24] Steering valid bits captured for this block
-[31:28] Weights valid bits of the weights applied to this block
+[31:28] Weights valid bits of the active weights after this block's solve, unchanged by an abort or
+        a skip
 ======= ========================================================================================
 
 Processing order and settings
 -----------------------------
 
-The sample banks have two halves. Ingest fills one while the other block is processed. A full
-block starts processing as soon as the previous block's status beat has left the beamformer, so
-blocks come out in the order they went in. With one block processing and the next one full,
-sample beats wait with ``elem_ready`` low.
+The sample banks have two halves. Ingest fills one while the other block is processed. A full block
+starts processing as soon as the previous block's status beat has been written into the output
+buffer, so blocks come out in the order they went in. With one block processing and the next one
+full, sample beats wait with ``elem_ready`` low.
 
 When the last beat of a block is taken, the block captures the staged LOADING, DECIM and BEAMS,
 each beam's steering valid bit and the steering copy that holds the beam's newest complete vector.
@@ -191,7 +194,7 @@ rule. The status beat is written only while at most 9 beats are owed, and is the
 beam sample that finds the ring full waits in its lane.
 
 With ``beam_ready`` held low the beamformer therefore stops within one gate, with at most 10 beats
-in the output buffer and at most two more in the lanes. When ``beam_ready`` rises again, these
+in the output buffer and at most one more in each lane. When ``beam_ready`` rises again, these
 beats leave one a cycle for as long as it stays high, and processing resumes as they are taken. On
 the input side the block goes on taking beats until the free half is full, holds up to two more in
 its input buffer and then lowers ``elem_ready``.
@@ -209,17 +212,25 @@ the processing of that block                                captured its setting
 START while a block is partly written                       The partial block is dropped and the next sample beat is
                                                             beat 0 of gate 0. Full blocks are not affected
 Sample beats after reset and before START                   Taken and dropped
-STEER parts of two beams interleaved                        A part for another beam empties the assembly register,
-                                                            so only the beam written last can complete
-A vector completed while the block it should apply to is    The block's last beat is taken only after the commit, so
-still arriving                                              the block gets the whole new vector
+STEER parts of two beams interleaved                        A part for another beam empties the assembly register and
+                                                            becomes the first part of that beam's vector, so only the
+                                                            beam written last can complete
+A vector completed while the block it should apply to is    The commit is written before the block's last beat, so the
+still arriving                                              block gets the whole new vector. A last beat among the two
+                                                            beats after the commit waits for it in the input buffer,
+                                                            and the block then ends up to 5 cycles later than the block
+                                                            schedule gives
 A vector started before a block's last beat and completed   The block captures the older complete vector. The new one
 after it                                                    applies from the next block
 A vector completed while a solve uses C1                    The commit waits for a cycle that the solver leaves C1
-                                                            free. Later beats wait meanwhile
+                                                            free. Later beats wait meanwhile. Every commit holds the
+                                                            beats behind it for 5 cycles, and for at most 16 while a
+                                                            solve uses C1 (13 at four lanes)
 A vector completed while both copies of that beam belong    The commit and all later beats wait until the older block's
 to blocks whose solves have not ended                       solve has ended, whatever its result, and whether or not
-                                                            the beam was enabled in either block
+                                                            the beam was enabled in either block. The input buffer
+                                                            takes up to two beats after the commit, then ``elem_ready``
+                                                            stays low
 Input faster than the supported rate of its decimation      The input slows down: sample beats wait with ``elem_ready``
 (8 MS/s, for example)                                       low, and nothing is lost
 All beams disabled                                          Only the status beat of each block comes out, with result 2
@@ -235,8 +246,9 @@ Reset between the two beats of a snapshot                   The held beat is dro
 DAC bus
 -------
 
-``dac_out`` equals ``dac_in`` delayed by exactly two cycles of ``clk``. The two registers reset to
-zero. The bus carries no handshake, and the block does not look at its contents.
+``dac_out`` equals ``dac_in`` delayed by exactly two cycles of ``clk``, in every cycle, whatever
+``rst_n`` does. The two registers have no reset. The bus carries no handshake, and the block does
+not look at its contents.
 
 Scan
 ----

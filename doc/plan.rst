@@ -27,11 +27,11 @@ the sequencer processes the full half while the next block arrives.
 
 Processing runs three phases one after the other.
 
-#. Covariance. The two lanes read the training snapshots (every D-th gate) from all four banks of
-   the processing half, one snapshot a cycle. The crossbar hands each lane the two channels of one
-   of the 36 lower-triangle terms, ``R_pq = sum x_p conj(x_q)`` with p >= q. Terms are the outer loop
-   and snapshots the inner loop, so each lane needs one accumulator. In round *r* lane *l* forms
-   term 2\ *r* + *l*, and 18 rounds of two terms take 1,152 cycles at D = 4.
+#. Covariance. The two lanes read the training snapshots (gates 0, D, 2D and so on) from all four
+   banks of the processing half, one snapshot a cycle. The crossbar hands each lane the two channels
+   of one of the 36 lower-triangle terms, ``R_pq = sum x_p conj(x_q)`` with p >= q. Terms are the
+   outer loop and snapshots the inner loop, so each lane needs one accumulator. In round *r* lane
+   *l* forms term 2\ *r* + *l*, and 18 rounds of two terms take 1,152 cycles at D = 4.
 #. Solve. The solver adds the diagonal loading, factors the loaded 8x8 matrix by Cholesky, and for
    each beam to be solved computes ``w = R^-1 a / (a^H R^-1 a)`` by forward and back substitution.
    It writes the weights into the shadow half of the weight memories and then swaps the halves.
@@ -159,14 +159,16 @@ Block schedule
 Reset
 -----
 
-``rst_n`` resets every register asynchronously. Its release passes a two-stage synchroniser
-(``dbf_sync``), so the logic leaves reset on the second clock edge after ``rst_n`` rises. The
-synchroniser's own registers are reset with the rest, so a pulse of any length clears every
-pipeline, counter and handshake at once. We set the minimum pulse at 4 clock cycles, which leaves
-the reset network time to settle at every register before the release is counted. The memories are
-not reset. Nothing reads them before it has written them: ingest writes a bank half before the
-lanes read it, the covariance pass writes every C0 term before the solver reads it, a steering
-valid bit guards each vector in C1, and a weights valid bit guards each beam's weights.
+``rst_n`` resets every register asynchronously except the two DAC stages, which have no reset, so
+that a reset of the beamformer leaves the transmitted waveform as it is. Its release passes a
+two-stage synchroniser (``dbf_sync``), so the logic leaves reset on the second clock edge after
+``rst_n`` rises. The synchroniser's own registers are reset with the rest, so a pulse of any length
+clears every pipeline, counter and handshake of the beamformer at once. We set the minimum pulse at
+4 clock cycles, which leaves the reset network time to settle at every register before the release
+is counted. The memories are not reset. Nothing reads them before it has written them: ingest writes
+a bank half before the lanes read it, the covariance pass writes every C0 term before the solver
+reads it, a steering valid bit guards each vector in C1, and a weights valid bit guards each beam's
+weights.
 
 In scan mode (``scan_mode`` high) the synchroniser is bypassed so that ``rst_n`` reaches the
 registers directly, and every clock gate passes the clock.

@@ -59,7 +59,8 @@ short chain that writes one term into C0 each cycle, so the two terms of a round
 the next round accumulates. In beamforming the same chain hands the formatter beams 0 and 1 after
 the first eight cycles of a gate and beams 2 and 3 after the second eight.
 
-Other decimations and lane counts follow one formula, with beam 3 enabled and no back-pressure:
+Other decimations and lane counts follow one formula, with beam 3 enabled, no back-pressure and no
+steering commit among the block's last three beats:
 
    block cycles = 9216 / (LANES x D) + 8192 / LANES + LANES + 17 + *C*
 

@@ -107,7 +107,7 @@ Reciprocal square root
 
 ``norm40(x)`` for ``0 <= x < 2^40`` returns ``k = (40 - n) >> 1``, where ``n`` is the bit length of
 ``x``, and ``m = (x << 2k) >> 22``, so ``m`` lies in [2^16, 2^18) unless ``x = 0``. Then
-``x ~ m * 2^(18 - 2k)``.
+``x ~ m * 2^(22 - 2k)``.
 
 ``rsqrt(m)`` is the largest ``rho <= 2^17 - 1`` with ``rho^2 * m <= 2^50``, which is
 ``min(2^17 - 1, isqrt(2^50 // m))``, and ``2^17 - 1`` for ``m = 0``. ``dbf_rsqrt`` finds it by a
