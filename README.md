@@ -8,16 +8,18 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design of release 1.1, run rels](runs/rels_1_1_routed.png)
 
-**Status: release 1.1 (power recovery), base `relt` and revision B `rele`, SIGNOFF OPEN on both with
-mutants as the only open check, on a pending 'tool:' row.** `make signoff-steps` at commit 327bd7f,
-in the clean checkout where `make signoff` built the layouts, passed all 14 steps. Sign-off's
-verdict is SIGNOFF OPEN on both revisions: 31 checks passed on each (DRC, LVS, gate-level runs,
-equivalence, the lock and the record among them), and the only open check is mutants, at 25 of 30
-against the bar of 26 (`runs/signoff_1_1.txt`). The mutant run decides none of its five survivors,
-although our own proofs show survivors 25 and 31 equivalent, so release 1.1 is not SIGNOFF PASS, and
-release 1.0.1 (commit 42f9443, below) stays the last release with that verdict. The layout stages of
-the base ran at commit 9858aa0 and the clock stage `relt` at 24f06ff. Figures below come from those
-runs.
+**Status: release 1.2 is being laid out; the figures below are release 1.1's.** Release 1.2 takes
+the reset off the two DAC stages, so that a reset of the beamformer leaves the transmit bus two
+cycles late in every cycle (the locked testbench's DAC check, 12 of 12 runs, commit 4e5c165), and
+`make signoff` now runs the floorplan check on revision B with `--revision eco`. Its base and
+revision B are not built yet, so neither is signed off. Release 1.1 (base `relt`, revision B
+`rele`) was SIGNOFF OPEN on both revisions with mutants as the only open check, on a pending
+'tool:' row: `make signoff-steps` at commit 327bd7f passed all 14 steps of that release, 31 checks
+passed on each revision, and mutants stood at 25 of 30 against the bar of 26
+(`runs/signoff_1_1.txt`). On the release 1.2 RTL the mutant run gives the same draw and verdicts
+(`runs/mutants_1_2.txt`). Release 1.0.1 (commit 42f9443) stays the last release with SIGNOFF PASS.
+The layout stages of release 1.1 ran at commits 9858aa0 and 24f06ff, whose RTL still resets the DAC
+stages; the figures in the next section come from those runs.
 
 ## Release 1.1
 
@@ -28,7 +30,7 @@ assembly, output ring entries, lane hold registers). Each change, its reason in 
 release 1.0.1 and its tests are in rows 15 to 19 and P1 to P9 of `doc/design_review.rst`, and the
 record is `runs/release_1_1.rst`. The RTL of release 1.1 is that of commit f445f80. Its layouts were
 built at commits 9858aa0 (base through `rels`) and 24f06ff (`relt`, `rele`), and its whole sign-off
-ran at 327bd7f. No RTL, constraint or flow file has changed since 24f06ff.
+ran at 327bd7f. Its RTL and flow are those of commit 24f06ff; release 1.2 changed both at 4e5c165.
 
 | Target | Specification | Base `relt` | Revision B `rele` |
 |---|---|---|---|
