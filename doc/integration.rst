@@ -178,7 +178,9 @@ the insertion delay is 2.970 ns at the slow corner, 1.911 ns at typical and 1.32
 the skew 0.494, 0.340 and 0.265 ns. The top level balances its own tree against these figures,
 or against the reference arrival that each Liberty view states. ``rst_n`` may be
 asserted at any time. It is released inside the block through a two-stage synchroniser and must be
-low for at least 4 cycles. In scan mode the synchroniser is bypassed.
+low for at least 4 cycles. In scan mode the synchroniser is bypassed. The two DAC stages have no
+reset, so the DAC bus keeps passing ``dac_in`` to ``dac_out`` two cycles late while ``rst_n`` is
+low, and the top level may reset the beamformer while the transmitter runs.
 
 Power
 -----
