@@ -84,6 +84,12 @@ check-floorplan:
 	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_DB) --settings $(REPORTS)/floorplan_settings.txt \
 	  --revision $(if $(filter dbf_eco,$(REVISION)),eco,base) --pending signoff/pending
 
+# Revision B's pin rules on the base's placed database, whose beam pins stand on the east edge,
+# must fail by name
+.PHONY: check-floorplan-eco-selftest
+check-floorplan-eco-selftest:
+	$(call expect_failure,floorplan_eco_on_base,$(MAKE) --no-print-directory check-floorplan REVISION=dbf_eco,expected north)
+
 # The longest nets' placed half-perimeter against their global routes: make net-detours RUN=f3
 net-detours:
 	$(call openroad,flow/net_detours.tcl,$(RESULTS)/4_cts.odb)
@@ -256,7 +262,7 @@ signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(RESULTS)/6_final.odb REVISION=$(REVISION)
 
 # Every CI step runs, and the summary line counts them.
-CI_STEPS = ci-signoff fourstate lanes4 lanes4-selftest gates gates-selftest row-unit-proof row-unit-proof-selftest norm-fixed-proof norm-fixed-proof-selftest align-reach-selftest checks-selftest ci-flow early check-floorplan
+CI_STEPS = ci-signoff fourstate lanes4 lanes4-selftest gates gates-selftest row-unit-proof row-unit-proof-selftest norm-fixed-proof norm-fixed-proof-selftest align-reach-selftest checks-selftest ci-flow early check-floorplan check-floorplan-eco-selftest
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
