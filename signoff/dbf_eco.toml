@@ -44,24 +44,23 @@ layers = ["TopVia1", "TopMetal1"]
 # resized on the port paths with the neighbours that legalization moved for them, as make eco lists
 # them in eco_changes.txt. make signoff regenerates the list and fails if it differs from this one.
 # begin generated list
-# Written by make eco-frozen RUN=rele (eco/frozen_except.py) from the run's change listing.
+# Written by make eco-frozen RUN=r12e (eco/frozen_except.py) from the run's change listing.
 # It names every cell that the ECO moved or removed, each register by its name and a star,
 # and leaves out antenna diodes, which sign-off does not count. Run it again for a new base.
 except = [
-  "u_formatter.beam_valid*", "u_formatter.out_q*", "place23254", "place23255", "place23256",
-  "place23257", "place23258", "place23259", "place23260", "place23261", "place23262", "place23263",
-  "place23264", "place23265", "place23266", "place23267", "place23268", "place23269", "place23270",
-  "place23271", "place23272", "place23273", "place23274", "place23275", "place23276", "place23277",
-  "place23278", "place23279", "place23280", "place23281", "place23282", "place23283", "place23284",
-  "place23285", "place23286", "place23287", "place23288", "place23289", "place23290", "place23291",
-  "place23292", "place23293", "place23294", "place23295", "place23296", "place23297", "place23298",
-  "place23299", "place23300", "place23301", "place23302", "place23303", "place23304", "place23305",
-  "place23306", "place23307", "place23581", "wire7610", "wire7611", "wire7612", "wire7613",
-  "wire7614", "wire7615", "wire7616", "wire7617", "wire7618", "wire7619", "wire7620", "wire7621",
-  "wire7622", "wire7623", "wire7624", "wire7625", "wire7626", "wire7627", "wire7628", "wire7629",
-  "wire7630", "wire7631", "wire7632", "wire7633", "wire7634", "wire7635", "wire7636", "wire7637",
-  "wire7638", "wire7639", "wire7640", "wire7641", "wire7642", "wire7643", "wire7644", "wire7645",
-  "wire7646", "wire9195"
+  "u_formatter.beam_valid*", "u_formatter.out_q*", "place22811", "place23139", "place23140",
+  "place23141", "place23142", "place23143", "place23144", "place23145", "place23146", "place23147",
+  "place23148", "place23149", "place23150", "place23151", "place23152", "place23153", "place23154",
+  "place23155", "place23156", "place23157", "place23158", "place23159", "place23160", "place23161",
+  "place23162", "place23163", "place23164", "place23165", "place23166", "place23167", "place23168",
+  "place23169", "place23170", "place23171", "place23172", "place23173", "place23174", "place23175",
+  "place23176", "place23177", "place23178", "place23179", "place23180", "place23181", "place23182",
+  "place23183", "place23184", "place23185", "place23186", "place23187", "place23188", "place23189",
+  "place23190", "wire7852", "wire7853", "wire7854", "wire7855", "wire7856", "wire7857", "wire7858",
+  "wire7859", "wire7860", "wire7861", "wire7862", "wire7863", "wire7864", "wire7865", "wire7866",
+  "wire7867", "wire7868", "wire7869", "wire7870", "wire7871", "wire7872", "wire7873", "wire7874",
+  "wire7875", "wire7876", "wire7877", "wire7878", "wire7879", "wire7880", "wire7881", "wire7882",
+  "wire7883", "wire7884", "wire7885", "wire7886", "wire7887", "wire7888", "wire9437"
 ]
 # end generated list
 reason = "the beam pins move to the north window, so their port buffers move next to them and the beam port flops move toward them, keeping their clock leaves and scan neighbours; repair resizes a few cells on the port paths and legalization moves their neighbours"
