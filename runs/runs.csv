@@ -46,3 +46,8 @@ relrrr,dbcf53b,2,-noabc,route repair round 3 (GDS; flow timing),,6168,,,0.240,,,
 relf,dbcf53b,2,-noabc,pin buffer stage of relrrr (GDS; sign-off run stopped in DRC after failing shift-mode setup from scan_en),,6168,,,0.240,,,0.050,,,release_1_0_1.rst
 rels,dbcf53b,2,-noabc,scan enable stage of relf (GDS; whole sign-off run),54453,6168,992753,,0.212,0.000,0.000,0.047,,0,release_1_0_1.rst
 rele,dbcf53b,2,-noabc,revision B ECO on rels (GDS; whole sign-off run),54453,6168,,,0.097,0.000,0.000,0.048,,0,release_1_0_1.rst
+r12,4e5c165,2,-noabc,make signoff in a clean checkout at 4e5c165 on twelve threads (GDS; flow timing of the extracted database),,6184,,,-0.127,,,-0.020,0,,release_1_2.rst
+r12r,4e5c165,2,-noabc,route repair round 1 of r12 (GDS; flow timing; rounds 2 and 3 and the pin stage found nothing and kept it),,6184,,,0.090,,,0.042,,,release_1_2.rst
+r12s,4e5c165,2,-noabc,scan enable stage of r12f (GDS; flow timing),,6184,,,0.128,,,0.045,,,release_1_2.rst
+r12t,4e5c165,2,-noabc,clock stage of r12s (GDS; sign-off timing and layout with --record),54289,6184,1013220,53.157,0.128,0.000,0.000,0.028,,,release_1_2.rst
+r12e,4e5c165,2,-noabc,revision B ECO on r12t (GDS; sign-off timing and layout with --record),54289,6184,1013230,53.158,0.128,0.000,0.000,0.014,,,release_1_2.rst
