@@ -100,20 +100,16 @@ foreach end [lrange $ends 0 end-1] {
 }
 
 # Chain ends
-# A chain's last register drives scan_out in operation too, so it must never take memory data,
-# which stays unknown in a four-state run. Each chain ends on the nearest register of the DAC bus,
-# whose two stages hold only what dac_in gave them, by a swap that keeps the lengths. A chain that
-# ends on the synchroniser's second stage keeps it.
-set dac_stage1 [lmap inst $flops {
-  if {![string match dac_in* [net_source [[$inst findITerm D] getNet]]]} continue
+# A chain's last register drives scan_out in operation too, so it must hold a value that reset
+# defines and that no data input can make unknown: not memory data, which stays unknown in a
+# four-state run, and not the DAC bus, whose two stages have no reset and carry dac_in. Each chain
+# ends on the nearest staged setting (LOADING, DECIM or BEAMS), which reset clears and only
+# configuration beats load, by a swap that keeps the lengths. A chain that ends on the
+# synchroniser's second stage keeps it.
+set settings_flops [lmap inst $flops {
+  if {![regexp {^u_ingest\.(loading_q|decim_q|beams_q)\\?\[} [$inst getName]]} continue
   set inst
 }]
-set dac_flops $dac_stage1
-foreach inst $flops {
-  if {[net_source [[$inst findITerm D] getNet]] in $dac_stage1} {
-    lappend dac_flops $inst
-  }
-}
 set ends_taken {}
 foreach end $ends {
   set last [expr {$end - 1}]
@@ -123,7 +119,7 @@ foreach end $ends {
   }
   lassign [center $moved] x y
   set best ""
-  foreach inst $dac_flops {
+  foreach inst $settings_flops {
     set position [lsearch -exact $order $inst]
     if {$position in $ends_taken} continue
     lassign [center $inst] fx fy
@@ -134,7 +130,7 @@ foreach end $ends {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 945 "scan: no DAC register left to end a chain"
+    utl::error FLW 945 "scan: no staged setting register left to end a chain"
   }
   set order [lreplace $order $last $last [lindex $order $best]]
   set order [lreplace $order $best $best $moved]
