@@ -8,18 +8,21 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design of release 1.1, run rels](runs/rels_1_1_routed.png)
 
-**Status: release 1.2 is being laid out; the figures below are release 1.1's.** Release 1.2 takes
-the reset off the two DAC stages, so that a reset of the beamformer leaves the transmit bus two
-cycles late in every cycle (the locked testbench's DAC check, 12 of 12 runs, commit 4e5c165), and
-`make signoff` now runs the floorplan check on revision B with `--revision eco`. Its base and
-revision B are not built yet, so neither is signed off. Release 1.1 (base `relt`, revision B
-`rele`) was SIGNOFF OPEN on both revisions with mutants as the only open check, on a pending
-'tool:' row: `make signoff-steps` at commit 327bd7f passed all 14 steps of that release, 31 checks
-passed on each revision, and mutants stood at 25 of 30 against the bar of 26
-(`runs/signoff_1_1.txt`). On the release 1.2 RTL the mutant run gives the same draw and verdicts
-(`runs/mutants_1_2.txt`). Release 1.0.1 (commit 42f9443) stays the last release with SIGNOFF PASS.
-The layout stages of release 1.1 ran at commits 9858aa0 and 24f06ff, whose RTL still resets the DAC
-stages; the figures in the next section come from those runs.
+**Status: release 1.2 is being laid out again; the figures below are release 1.1's.** Release 1.2
+takes the reset off the two DAC stages, so that a reset of the beamformer leaves the transmit bus
+two cycles late in every cycle (the locked testbench's DAC check, 12 of 12 runs, commit 4e5c165),
+and `make signoff` now runs the floorplan check on revision B with `--revision eco`. Its first
+layouts, base `r12t` and revision B `r12e` (commit 4e5c165), were SIGNOFF OPEN with 31 checks
+passed on each and mutants open, and passed the floorplan check on both revisions, but the
+project's four-state run failed on both netlists: every scan chain ended on a DAC register, which
+now carries `dac_in`, so `scan_out` was unknown in reset while `dac_in` was. The scan stitch now
+ends each chain on a staged setting register (commit 66b387c), and the layouts `r12bt` and
+`r12be` are being built from it. The record, frozen list and views committed at 3401d02 are those
+of `r12t` and `r12e`. Release 1.1 (base `relt`, revision B `rele`) was SIGNOFF OPEN on both
+revisions with mutants as the only open check, on a pending 'tool:' row (`runs/signoff_1_1.txt`).
+On the release 1.2 RTL the mutant run gives the same draw and verdicts (`runs/mutants_1_2.txt`).
+Release 1.0.1 (commit 42f9443) stays the last release with SIGNOFF PASS. The figures in the next
+section come from release 1.1's runs, whose RTL still resets the DAC stages.
 
 ## Release 1.1
 
