@@ -203,7 +203,9 @@ almost every cycle, and a gate on ``out_q`` would move the clock of revision B's
 DAC pipe has no gate. The macros' clock pins stay on ungated leaves.
 
 Full scan has six chains, balanced within one register, stitched by placement and shifted at
-50 MHz in the ``shift`` mode with ``scan_en`` and ``scan_mode`` high.
+50 MHz in the ``shift`` mode with ``scan_en`` and ``scan_mode`` high. Each chain ends on a staged
+setting register (LOADING, DECIM or BEAMS), which reset clears and only configuration beats load,
+so ``scan_out`` holds a value that reset defines in operation, whatever the data inputs carry.
 
 The clock tree targets are an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns,
 measured by the project's own script, and a clock slew of at most 150 ps at the typical corner with
