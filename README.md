@@ -6,59 +6,53 @@ gates, solves for MVDR weights for up to four beams by Cholesky factorization an
 weights to the same block. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros,
 and a 128-bit DAC bus crosses it through two register stages.
 
-![Routed design of release 1.1, run rels](runs/rels_1_1_routed.png)
+![Routed design of release 1.2, run r12bt](runs/r12bt_routed.png)
 
-**Status: release 1.2 is being laid out again; the figures below are release 1.1's.** Release 1.2
-takes the reset off the two DAC stages, so that a reset of the beamformer leaves the transmit bus
-two cycles late in every cycle (the locked testbench's DAC check, 12 of 12 runs, commit 4e5c165),
-and `make signoff` now runs the floorplan check on revision B with `--revision eco`. Its first
-layouts, base `r12t` and revision B `r12e` (commit 4e5c165), were SIGNOFF OPEN with 31 checks
-passed on each and mutants open, and passed the floorplan check on both revisions, but the
-project's four-state run failed on both netlists: every scan chain ended on a DAC register, which
-now carries `dac_in`, so `scan_out` was unknown in reset while `dac_in` was. The scan stitch now
-ends each chain on a staged setting register (commit 66b387c), and the layouts `r12bt` and
-`r12be` are being built from it. The record, frozen list and views committed at 3401d02 are those
-of `r12t` and `r12e`. Release 1.1 (base `relt`, revision B `rele`) was SIGNOFF OPEN on both
-revisions with mutants as the only open check, on a pending 'tool:' row (`runs/signoff_1_1.txt`).
-On the release 1.2 RTL the mutant run gives the same draw and verdicts (`runs/mutants_1_2.txt`).
-Release 1.0.1 (commit 42f9443) stays the last release with SIGNOFF PASS. The figures in the next
-section come from release 1.1's runs, whose RTL still resets the DAC stages.
+**Status: release 1.2, base `r12bt` and revision B `r12be`, laid out and checked by the project's
+own checks; their whole sign-off runs are not yet recorded.** On both revisions the four-state run,
+clock check, scan flush and floorplan check passed (revision B with `--revision eco`), and the
+record runs of sign-off's timing, layout and size checks passed 16 and 17 checks (`runs/release_1_2.rst`).
+Mutants stay open on their pending 'tool:' row at 25 of 30 against 26 (`runs/mutants_1_2.txt`), so
+neither revision can read SIGNOFF PASS. Release 1.1's base `relt` and revision B `rele` were
+SIGNOFF OPEN with mutants the only open check (`runs/signoff_1_1.txt`), and release 1.0.1 (commit
+42f9443) stays the last release with SIGNOFF PASS. The layouts were built from commit 66b387c, and
+their record, views and frozen list are committed with this README.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 recovers power on the workload at the typical corner. The W memories are read by beam
-group, the covariance pass reads only the bank pairs that a round uses, and 31 clock gates stop the
-clock to 1,730 registers that load seldom (memory captures, write data, settings, steering
-assembly, output ring entries, lane hold registers). Each change, its reason in the power table of
-release 1.0.1 and its tests are in rows 15 to 19 and P1 to P9 of `doc/design_review.rst`, and the
-record is `runs/release_1_1.rst`. The RTL of release 1.1 is that of commit f445f80. Its layouts were
-built at commits 9858aa0 (base through `rels`) and 24f06ff (`relt`, `rele`), and its whole sign-off
-ran at 327bd7f. Its RTL and flow are those of commit 24f06ff; release 1.2 changed both at 4e5c165.
+Release 1.2 makes two repairs. The two DAC stages have no reset, so a reset of the beamformer
+leaves the transmit bus two cycles late in every cycle, in reset too (the locked testbench's DAC
+check). And `make signoff` runs the floorplan and pin check on revision B with `--revision eco`,
+which holds the beam pins in the north window; `make check-floorplan-eco-selftest` shows those
+rules failing on the base. The first layouts of the new RTL, `r12t` and `r12e`, failed the
+four-state run on `scan_out`, because every scan chain ended on a DAC register, which now carries
+`dac_in`. The scan stitch now ends each chain on a staged setting register (commit 66b387c). The
+release layouts were built from that commit on twelve threads: `make signoff` in a clean checkout
+built the base `r12b` to `r12bt`, and revision B `r12be`, the record, frozen list and views, and the
+steps of `make signoff-steps` followed in the same checkout, with the make targets that it runs.
+The record is `runs/release_1_2.rst`, and release 1.1's is `runs/release_1_1.rst`.
 
-| Target | Specification | Base `relt` | Revision B `rele` |
+| Target | Specification | Base `r12bt` | Revision B `r12be` |
 |---|---|---|---|
-| Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 58.17 mW (release 1.0.1: 80.44 mW) | 58.10 mW |
-| Setup at slow | met | +0.224 ns (shift mode +0.494 ns) | +0.217 ns (`beam_ready`); beam outputs +1.706 ns |
-| Hold at fast | met | +0.009 ns | +0.006 ns |
-| Clock insertion / skew (slow) | 3.0 ns / 0.6 ns | 2.970 / 0.494 ns (typ 1.911 / 0.340, fast 1.325 / 0.265), `make clock-check` | the base's tree |
-| Clock slew at register pins | 150 ps at typical | 74.7 ps | 74.7 ps |
+| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` on the synthesised netlist of `r12` |  |
+| Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 57.96 mW (release 1.1: 58.17 mW) | 57.90 mW |
+| Setup at slow | met | +0.236 ns (shift mode +0.739 ns) | +0.237 ns; beam outputs +1.665 ns |
+| Hold at fast | met | +0.011 ns | +0.011 ns |
+| Clock insertion / skew (slow) | 3.0 ns / 0.6 ns | 2.810 / 0.456 ns (typ 1.830 / 0.319, fast 1.295 / 0.250), `make clock-check` | 2.810 / 0.457 ns, `make clock-check` |
+| Clock slew at register pins | 150 ps at typical | 101.1 ps | 101.1 ps |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | no pin over |
-| Static IR drop | at most 3% | 0.248% | |
-| Changes against the base | 4% of cells | | 148 of 66,977 cells (0.22%), frozen list generated |
-| Routed against global route | within about 0.2 ns | -0.031 ns extracted on `rel` against +0.124 ns after global-route repair; one round closed it | |
+| Static IR drop | at most 3% | 0.179% | 0.179% |
+| Changes against the base | 4% of cells | | 133 of 66,705 cells (0.20%), frozen list generated |
+| Routed against global route | within about 0.2 ns | -0.048 ns extracted on `r12b` against +0.120 ns after global-route repair (0.168 ns); one round closed it | |
+| Floorplan and pins | the specification's sides, keep-outs, utilization and layers | `make check-floorplan` passed | passed with `--revision eco` (beam pins in the north window) |
 | Block / solver cycles | at most 6,374 / 1,100 | 6,221 / 954, outputs bit-exact | 6,221 / 954 |
-| Coverage | at least 98.6% lines, 98.2% branches | 98.643% / 98.248% | |
+| Coverage | at least 98.6% lines, 98.2% branches | 98.64% / 98.243% (whole sign-off of `r12t`, same RTL) | |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | the same draw |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed, mutants open (`make signoff-steps` at 327bd7f) | SIGNOFF OPEN, 31 passed, mutants open |
+| Sign-off verdict | SIGNOFF PASS | not yet recorded (whole run of `r12t`: SIGNOFF OPEN, 31 passed, mutants open) | not yet recorded (`r12e`: SIGNOFF OPEN, 31 passed) |
 | Four lanes | the workload's outputs against the model | pass (block 3,601, solver 956 cycles), `make lanes4` | |
-| Memory reads per block | | banks 5,632 to 3,392, W 8,192 to 4,096, `make read-counts` | |
 
-Figures of `relt` and `rele` are from their sign-off runs with `--record` (timing, layout and power
-groups) in the release checkout, and the clock figures from `make clock-check`. The whole sign-off
-runs of `make signoff-steps` at commit 327bd7f read the same setup, hold and power figures, and
-revision B's shift-mode setup there is +0.503 ns. The power by class before and after, with each
-change's saving, is in `runs/release_1_1.rst`: the gates saved 17.4 mW on the clock network and the
-registers, the W read by group 2.9 mW and the bank read mask 1.5 mW.
+Figures of `r12bt` and `r12be` are from their sign-off runs with `--record` (timing, layout and
+size checks) in the release checkout, and the clock figures from `make clock-check`.
 
 ## Closed and open
 
@@ -71,15 +65,20 @@ revision B's ECO with its generated frozen list and equivalence, and the hand-of
 revisions in both modes with their check. For release 1.1: the power table of release 1.0.1, the
 three RTL changes with the specification's text and review rows, the four-lane run, the own gate
 checks beside the locked testbench, the base `relt` and revision B `rele` with their views,
-frozen list and record, the power, clock and timing figures above, and the whole sign-off of both
-revisions (all 14 steps of `make signoff-steps`, with mutants the only open check).
+frozen list and record, and the whole sign-off of both revisions (all 14 steps of `make
+signoff-steps`, with mutants the only open check). For release 1.2: the DAC stages without reset
+with the locked testbench's new check, the interface and specification text, the floorplan check
+of revision B in `make signoff` with its negative test in CI, the scan chain ends on staged
+settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, and
+the figures above.
 
 Open:
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
   'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
   the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
-  change only clock edges are not set aside. The row was tried again with signoff 1.6d twice, the second time on a
-  new machine at commit afd9c20 (`runs/mutants_retry_1_1.txt`), with the same draw and verdicts. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
+  change only clock edges are not set aside. The row was tried again with signoff 1.6d three times:
+  on a new machine at commit afd9c20 (`runs/mutants_retry_1_1.txt`) and on the release 1.2 RTL
+  at 2791097 (`runs/mutants_1_2.txt`), with the same draw and verdicts each time. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
   is equivalent, since that compare reads only the bits above bit 4, and `make row-unit-proof`
   proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent too, because it
   is read only while `norm_stage` is high, and `norm_stage` is reset and rises only in the cycle
@@ -95,18 +94,19 @@ Open:
   `make align-reach` found at most 30 over 200 scenes of the solver model (`runs/align_reach.txt`),
   so we found no input for a bench case. The control draw catches 19 of 20; its survivor 99 (a
   captured settings load stuck at 1) is caught by `make gates` too.
-- The release layouts were made stage by stage in one clean checkout, with the targets that `make
-  signoff` runs, while the clock stage was being added. No uninterrupted `make signoff` at one
-  commit has run since then; it would take about seven hours on this machine.
+- No uninterrupted `make signoff` has run at one commit since the clock stage was added. Release
+  1.2's `make signoff` built the layouts and was stopped at its sign-off steps, which ran at a later
+  commit in the same checkout once the record, frozen list and views followed the new layout. On
+  twelve threads the whole target takes about four hours: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`), and each revision's whole sign-off run about an hour, most of it DRC.
 - A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
   the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
   the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
-  branch `tie-order` (two floorplan runs then agree) and is left out of release 1.1 because it
-  moves the signed-off layout. The pin buffer stage also gives nets and buffers names from
-  separate counts; the clock stage renames a clashing net, and the cause stays.
+  branch `tie-order` (two floorplan runs then agree) and is not merged, because it moves the
+  signed-off layout. The pin buffer stage also gives nets and buffers names from separate counts;
+  the clock stage renames a clashing net, and the cause stays.
 - The flow repairs the shift paths for hold in its functional constraints with `scan_en` free,
   and sets their setup false there, so fanout repair leaves the scan enable tree as a chain of
-  `buf_1` until the scan stage sizes it (383 cells resized in `rels`).
+  `buf_1` until the scan stage sizes it (455 cells resized in `r12bs`).
 - The W memories' shared write registers are placed in the south strip, below the bank row, while
   the solver that loads them is above it. Their gated branch is the latest of the tree.
 - The testbench does not run in Icarus, and the cause is in the simulator. Icarus 12 and 13 read
@@ -133,21 +133,23 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants`, the four-state run,
 the four-lane run of the workload and the gate checks beside the testbench with their planted
 faults, the negative tests of the project's own checks, the flow through placement with its checks
-at global placement, `signoff run --early` on the placed database, and the floorplan check. `.ci/run`
-took 18 minutes in a clean clone of commit 73c5868 with an empty HOME (15 steps passed).
+at global placement, `signoff run --early` on the placed database, the floorplan check, and revision
+B's pin rules failing on the base's placement. `.ci/run`
+took 21 minutes in a clean clone of commit db2b0a3 with an empty HOME (16 steps passed), beside a
+layout run.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | The flow in `build/flow` (OpenROAD-flow-scripts with the settings in `flow/`) |
 | `make route`, `make finish`, `make gds`, `make views` | Clock tree and routing to the final database, the GDS, and the hand-off views in `build/views` |
-| `make signoff` | From a clean checkout: the base to GDS (`rel`), three rounds of repair on the routed database (`relr` to `relrrr`, a round with nothing to repair keeps its database), the pin buffer stage (`relf`), the scan enable stage (`rels`), the clock stage (`relt`), revision B's ECO on it (`rele`), the views of both, `signoff` and the project's own checks on both, and one summary line; it fails if any step fails. About seven hours on this machine: release 1.1's layout stages took about five (`runs/release_1_1.rst`), and each revision's sign-off run over an hour, most of it DRC, the two side by side |
+| `make signoff` | From a clean checkout: the base to GDS (`r12b`), three rounds of repair on the routed database (`r12br` to `r12brrr`, a round with nothing to repair keeps its database), the pin buffer stage (`r12bf`), the scan enable stage (`r12bs`), the clock stage (`r12bt`), revision B's ECO on it (`r12be`), the views of both, `signoff` and the project's own checks on both (the floorplan check with `--revision eco` on revision B), and one summary line; it fails if any step fails. Every flow run uses twelve threads. About four hours on this machine: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`) and each revision's whole sign-off run about an hour |
 | `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
 | `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
 | `make power-table RUN=rels` | Power of a signed-off run by class and by unit from sign-off's per-instance power (`runs/power_rels.txt`) |
 | `make route-repair RUN=relr` | One round of repair on the routed database of the run named without its last `r`, with that run's extracted parasitics (`make spef`); `ROUTE_REPAIR_STEPS=pins` or `scan` runs the pin buffer or scan enable stage instead |
 | `make power-sources RUN=f3` | Writes the sign-off feed points of the run's grid for `signoff/dbf.toml` |
 | `make early` | `signoff --early` on the latest placed database |
-| `make check-floorplan` | The floorplan and pin check on the placed database |
+| `make check-floorplan`, `make check-floorplan-eco-selftest` | The floorplan and pin check on the placed database (`REVISION=dbf_eco` holds the beam pins in revision B's north window), and revision B's rules failing by name on the base's placement |
 | `make revision-sta` | The revision's port budgets timed on the base placement |
 | `make net-detours RUN=f3` | The 200 longest nets' placed half-perimeter against their global routes |
 | `make views RUN=rels`, `make check-views RUN=rels`, `make check-views-selftest RUN=rels` | Hand-off views under `build/views/dbf` (`REVISION=dbf_eco` for revision B), their check against the flat block in both modes, and its five planted faults |
