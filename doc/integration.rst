@@ -125,12 +125,12 @@ Bits       +0     +1     +2     +3     +4     +5     +6     +7
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 
 These positions are read from the placed database of run ``f3``, and the abstracts of release 1.0.1
-(run ``rels``) and release 1.2 (run ``r12t``) give every pin at the same place. Every other pin is
+(run ``rels``) and release 1.2 (run ``r12bt``) give every pin at the same place. Every other pin is
 where run ``f1`` had it. The DAC heights of ``f1`` differ, since its pins were placed before the
 rails' via pads were avoided.
 
 Revision B moves the beam output stream to the north edge, into the gap of the C row between x =
-803.20 and 973.44 um, and keeps every other pin. In runs ``e6``, ``rele`` and ``r12e`` the 38 beam
+803.20 and 973.44 um, and keeps every other pin. In runs ``e6``, ``rele`` and ``r12be`` the 38 beam
 pins stand at y = 1,469.92 um on Metal2, in the order ``beam_valid`` (x = 815.04), ``beam_ready``
 (819.36), ``beam_status[0:1]``, ``beam_index[0:1]`` and ``beam_data[0]`` (839.04) to
 ``beam_data[31]`` (961.44), about 3.84 um apart.
@@ -173,9 +173,9 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the middle of the south edge. The block's insertion delay is at most 3.0 ns and
-its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``r12t`` of
-release 1.2 the insertion delay is 2.987 ns at the slow corner, 1.929 ns at typical and 1.341 ns at
-fast, and the skew 0.559, 0.361 and 0.254 ns. The top level balances its own tree against these
+its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``r12bt``
+of release 1.2 the insertion delay is 2.810 ns at the slow corner, 1.830 ns at typical and 1.295 ns
+at fast, and the skew 0.456, 0.319 and 0.250 ns. The top level balances its own tree against these
 figures, or against the reference arrival that each Liberty view states. ``rst_n`` may be asserted
 at any time. It is released inside the block through a two-stage synchroniser and must be low for at
 least 4 cycles. In scan mode the synchroniser is bypassed. The two DAC stages have no reset, so the
@@ -208,16 +208,16 @@ VSS    99.32 + k x 69.60, k = 0 to 32 (2,326.52), and   150, 350, ... 1,350 (7) 
 
 Metal density is checked after fill at the top level, since the block has no fill of its own.
 The block's drawn density over its outline, macros included, is the top's input (``make density``
-on run ``r12t``, ``scripts/metal_density.py``):
+on run ``r12bt``, ``scripts/metal_density.py``):
 
 ========== =========== ========
 Layer      Drawn um2   Density
 ========== =========== ========
-Metal1         897,610    25.9%
-Metal2         512,011    14.8%
-Metal3         648,147    18.7%
-Metal4         477,734    13.8%
-Metal5         225,024     6.5%
+Metal1         892,815    25.8%
+Metal2         508,598    14.7%
+Metal3         647,933    18.7%
+Metal4         475,146    13.7%
+Metal5         222,221     6.4%
 TopMetal1      229,439     6.6%
 TopMetal2            0     0.0%
 ========== =========== ========

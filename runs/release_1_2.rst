@@ -58,7 +58,8 @@ runs.
 First layouts
 -------------
 
-``make signoff`` ran in a clean checkout of commit 4e5c165 (``rb12``, outside the repository)
+The picture of ``r12t`` is ``runs/r12t_routed.png``. ``make signoff`` ran in a clean checkout of
+commit 4e5c165 (``rb12``, outside the repository)
 and built the base from synthesis through the clock stage. It was stopped when it reached its
 sign-off steps, so that the record, revision B's frozen list and the committed views could follow
 the new layout before sign-off compared them. In the same checkout ``make eco``, ``make
