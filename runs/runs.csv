@@ -51,3 +51,11 @@ r12r,4e5c165,2,-noabc,route repair round 1 of r12 (GDS; flow timing; rounds 2 an
 r12s,4e5c165,2,-noabc,scan enable stage of r12f (GDS; flow timing),,6184,,,0.128,,,0.045,,,release_1_2.rst
 r12t,4e5c165,2,-noabc,clock stage of r12s (GDS; sign-off timing and layout with --record),54289,6184,1013220,53.157,0.128,0.000,0.000,0.028,,,release_1_2.rst
 r12e,4e5c165,2,-noabc,revision B ECO on r12t (GDS; sign-off timing and layout with --record),54289,6184,1013230,53.158,0.128,0.000,0.000,0.014,,,release_1_2.rst
+r12b,4e5c165,2,-noabc,make signoff in a clean checkout at 66b387c (scan chains end on staged settings) on twelve threads (GDS; flow timing of the extracted database),,6184,,,-0.048,,,-0.061,0,,release_1_2.rst
+r12br,4e5c165,2,-noabc,route repair round 1 of r12b (GDS; flow timing),,6184,,,0.146,,,0.016,,,release_1_2.rst
+r12brr,4e5c165,2,-noabc,route repair round 2 (GDS; flow timing),,6184,,,0.237,,,0.026,,,release_1_2.rst
+r12brrr,4e5c165,2,-noabc,route repair round 3 (GDS; flow timing),,6184,,,0.237,,,0.048,,,release_1_2.rst
+r12bf,4e5c165,2,-noabc,pin buffer stage of r12brrr (GDS; flow timing),,6184,,,0.237,,,0.048,,,release_1_2.rst
+r12bs,4e5c165,2,-noabc,scan enable stage of r12bf (GDS; flow timing),,6184,,,0.237,,,0.044,,,release_1_2.rst
+r12bt,4e5c165,2,-noabc,clock stage of r12bs (GDS; sign-off timing and layout with --record),54289,6184,998900,52.73,0.236,0.000,0.000,0.011,,,release_1_2.rst
+r12be,4e5c165,2,-noabc,revision B ECO on r12bt (GDS; sign-off timing and layout with --record),54289,6184,998910,52.73,0.237,0.000,0.000,0.011,,,release_1_2.rst
