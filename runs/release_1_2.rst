@@ -174,8 +174,17 @@ scan flush, the clock check (revision B: 2.810 and 0.457 ns at slow), the floorp
 ``r12be`` with ``--revision eco``) and, on the base, the views check. Power stays 14.7 mW under the
 target of 72.7 mW.
 
-The whole sign-off runs of both revisions, revision B's equivalence to the base and its views
-check were still running when this record was written.
+Revision B's equivalence to the base (``make eco-equiv``) and its views check passed. The whole
+sign-off runs read SIGNOFF OPEN on both revisions, with 31 checks passed on each and mutants open,
+and every one of the 15 steps passed (``runs/signoff_1_2.txt``)::
+
+   SIGNOFF OPEN dbf (not signed off): 31 passed; open: mutants; not applicable: frozen, levels
+   SIGNOFF OPEN dbf_eco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+   make signoff: 0 of 15 steps failed (base r12bt, revision B r12be)
+
+Their record check found every recorded figure within 2%. Coverage reads 98.64% of lines and
+98.243% of branches, ``gatesim`` passed 24 of 24 items on each revision (the twelve runs on the
+synthesised and the final netlist), and DRC took about 39 minutes of each run.
 
 What failed or went unchecked
 -----------------------------

@@ -8,15 +8,16 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design of release 1.2, run r12bt](runs/r12bt_routed.png)
 
-**Status: release 1.2, base `r12bt` and revision B `r12be`, laid out and checked by the project's
-own checks; their whole sign-off runs are not yet recorded.** On both revisions the four-state run,
-clock check, scan flush and floorplan check passed (revision B with `--revision eco`), and the
-record runs of sign-off's timing, layout and size checks passed 16 and 17 checks (`runs/release_1_2.rst`).
-Mutants stay open on their pending 'tool:' row at 25 of 30 against 26 (`runs/mutants_1_2.txt`), so
-neither revision can read SIGNOFF PASS. Release 1.1's base `relt` and revision B `rele` were
-SIGNOFF OPEN with mutants the only open check (`runs/signoff_1_1.txt`), and release 1.0.1 (commit
-42f9443) stays the last release with SIGNOFF PASS. The layouts were built from commit 66b387c, and
-their record, views and frozen list are committed with this README.
+**Status: release 1.2, base `r12bt` and revision B `r12be`, SIGNOFF OPEN on both with mutants as
+the only open check, on a pending 'tool:' row.** All 15 steps of `make signoff-steps` passed on
+the release layouts, each run as its make target in the checkout where `make signoff` built them
+from commit 66b387c, with the record, views and frozen list committed at 67486e1
+(`runs/signoff_1_2.txt`). Sign-off's verdict is SIGNOFF OPEN on both revisions: 31 checks passed
+on each (DRC, LVS, gate-level runs, equivalence, the lock and the record among them), and mutants
+are open at 25 of 30 against the bar of 26 (`runs/mutants_1_2.txt`). The project's own checks
+passed on both: four-state run, clock check, scan flush, views check and floorplan check, revision
+B's with `--revision eco`. Release 1.2 is therefore not SIGNOFF PASS, and release 1.0.1 (commit
+42f9443) stays the last release with that verdict.
 
 ## Release 1.2
 
@@ -34,7 +35,7 @@ The record is `runs/release_1_2.rst`, and release 1.1's is `runs/release_1_1.rst
 
 | Target | Specification | Base `r12bt` | Revision B `r12be` |
 |---|---|---|---|
-| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` on the synthesised netlist of `r12` |  |
+| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` 24 of 24 on the synthesised and final netlists | `gatesim` 24 of 24 |
 | Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 57.96 mW (release 1.1: 58.17 mW) | 57.90 mW |
 | Setup at slow | met | +0.236 ns (shift mode +0.739 ns) | +0.237 ns; beam outputs +1.665 ns |
 | Hold at fast | met | +0.011 ns | +0.011 ns |
@@ -46,13 +47,14 @@ The record is `runs/release_1_2.rst`, and release 1.1's is `runs/release_1_1.rst
 | Routed against global route | within about 0.2 ns | -0.048 ns extracted on `r12b` against +0.120 ns after global-route repair (0.168 ns); one round closed it | |
 | Floorplan and pins | the specification's sides, keep-outs, utilization and layers | `make check-floorplan` passed | passed with `--revision eco` (beam pins in the north window) |
 | Block / solver cycles | at most 6,374 / 1,100 | 6,221 / 954, outputs bit-exact | 6,221 / 954 |
-| Coverage | at least 98.6% lines, 98.2% branches | 98.64% / 98.243% (whole sign-off of `r12t`, same RTL) | |
+| Coverage | at least 98.6% lines, 98.2% branches | 98.64% / 98.243% | |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | the same draw |
-| Sign-off verdict | SIGNOFF PASS | not yet recorded (whole run of `r12t`: SIGNOFF OPEN, 31 passed, mutants open) | not yet recorded (`r12e`: SIGNOFF OPEN, 31 passed) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed, mutants open (`runs/signoff_1_2.txt`) | SIGNOFF OPEN, 31 passed, mutants open |
 | Four lanes | the workload's outputs against the model | pass (block 3,601, solver 956 cycles), `make lanes4` | |
 
 Figures of `r12bt` and `r12be` are from their sign-off runs with `--record` (timing, layout and
-size checks) in the release checkout, and the clock figures from `make clock-check`.
+size checks) in the release checkout, and the clock figures from `make clock-check`. The whole
+sign-off runs' record check found their figures within 2% of those.
 
 ## Closed and open
 
@@ -69,8 +71,9 @@ frozen list and record, and the whole sign-off of both revisions (all 14 steps o
 signoff-steps`, with mutants the only open check). For release 1.2: the DAC stages without reset
 with the locked testbench's new check, the interface and specification text, the floorplan check
 of revision B in `make signoff` with its negative test in CI, the scan chain ends on staged
-settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, and
-the figures above.
+settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, the
+figures above, and the whole sign-off of both revisions (all 15 steps, with mutants the only open
+check).
 
 Open:
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
