@@ -98,9 +98,11 @@ Open:
   so we found no input for a bench case. The control draw catches 19 of 20; its survivor 99 (a
   captured settings load stuck at 1) is caught by `make gates` too.
 - No uninterrupted `make signoff` has run at one commit since the clock stage was added. Release
-  1.2's `make signoff` built the layouts and was stopped at its sign-off steps, which ran at a later
-  commit in the same checkout once the record, frozen list and views followed the new layout. On
-  twelve threads the whole target takes about four hours: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`), and each revision's whole sign-off run about an hour, most of it DRC.
+  1.2's `make signoff` built the layouts and was stopped at its sign-off steps. Those steps then ran
+  as their make targets, side by side, in the same checkout, once the record, frozen list and views
+  written there for the new layout matched the files committed at 67486e1. On twelve threads the
+  whole target takes about four hours: release 1.2's layout stages took two and a half
+  (`runs/release_1_2.rst`), and each revision's whole sign-off run about an hour, most of it DRC.
 - A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
   the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
   the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
