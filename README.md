@@ -140,8 +140,8 @@ the four-lane run of the workload and the gate checks beside the testbench with 
 faults, the negative tests of the project's own checks, the flow through placement with its checks
 at global placement, `signoff run --early` on the placed database, the floorplan check, and revision
 B's pin rules failing on the base's placement. `.ci/run`
-took 21 minutes in a clean clone of commit db2b0a3 with an empty HOME (16 steps passed), beside a
-layout run.
+took 18 minutes in a clean clone of commit 07e5062 with an empty HOME (16 steps passed); later
+commits change only the README.
 
 | Command | What it does |
 |---|---|
