@@ -225,7 +225,7 @@ after it                                                    applies from the nex
 A vector completed while a solve uses C1                    The commit waits for a cycle that the solver leaves C1
                                                             free. Later beats wait meanwhile. Every commit holds the
                                                             beats behind it for 5 cycles, and for at most 16 while a
-                                                            solve uses C1 (13 at four lanes)
+                                                            solve uses C1
 A vector completed while both copies of that beam belong    The commit and all later beats wait until the older block's
 to blocks whose solves have not ended                       solve has ended, whatever its result, and whether or not
                                                             the beam was enabled in either block. The input buffer

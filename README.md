@@ -9,29 +9,24 @@ and a 128-bit DAC bus crosses it through two register stages.
 ![Routed design of release 1.2, run r12bt](runs/r12bt_routed.png)
 
 **Status: release 1.2, base `r12bt` and revision B `r12be`, SIGNOFF OPEN on both with mutants as
-the only open check, on a pending 'tool:' row.** All 15 steps of `make signoff-steps` passed on
-the release layouts, each run as its make target in the checkout where `make signoff` built them
-from commit 66b387c, with the record, views and frozen list committed at 67486e1
-(`runs/signoff_1_2.txt`). Sign-off's verdict is SIGNOFF OPEN on both revisions: 31 checks passed
-on each (DRC, LVS, gate-level runs, equivalence, the lock and the record among them), and mutants
-are open at 25 of 30 against the bar of 26 (`runs/mutants_1_2.txt`). The project's own checks
-passed on both: four-state run, clock check, scan flush, views check and floorplan check, revision
-B's with `--revision eco`. Release 1.2 is therefore not SIGNOFF PASS, and release 1.0.1 (commit
-42f9443) stays the last release with that verdict.
+the only open check, on a pending 'tool:' row.** The layouts come from commit 66b387c, and the
+record, views and frozen list from 67486e1. Sign-off's verdict is SIGNOFF OPEN on both revisions
+(`runs/signoff_1_2.txt`): 31 checks passed on each (DRC, LVS, gate-level runs, equivalence, the
+lock and the record among them), and mutants are open at 25 of 30 against the bar of 26
+(`runs/mutants_1_2.txt`). The project's own checks passed on both: four-state run, clock check,
+scan flush, views check and floorplan check, revision B's with `--revision eco`. Release 1.2 is
+therefore not SIGNOFF PASS, and release 1.0.1 (commit 42f9443) stays the last release with that
+verdict.
 
 ## Release 1.2
 
-Release 1.2 makes two repairs. The two DAC stages have no reset, so a reset of the beamformer
-leaves the transmit bus two cycles late in every cycle, in reset too (the locked testbench's DAC
-check). And `make signoff` runs the floorplan and pin check on revision B with `--revision eco`,
-which holds the beam pins in the north window; `make check-floorplan-eco-selftest` shows those
-rules failing on the base. The first layouts of the new RTL, `r12t` and `r12e`, failed the
-four-state run on `scan_out`, because every scan chain ended on a DAC register, which now carries
-`dac_in`. The scan stitch now ends each chain on a staged setting register (commit 66b387c). The
-release layouts were built from that commit on twelve threads: `make signoff` in a clean checkout
-built the base `r12b` to `r12bt`, and revision B `r12be`, the record, frozen list and views, and the
-steps of `make signoff-steps` followed in the same checkout, with the make targets that it runs.
-The record is `runs/release_1_2.rst`, and release 1.1's is `runs/release_1_1.rst`.
+In release 1.2 the two DAC stages have no reset, so `dac_out` is `dac_in` two cycles late in
+every cycle, through a reset of the beamformer too (the locked testbench's DAC check). `make
+signoff` runs the floorplan and pin check on revision B with `--revision eco`, which holds the beam
+pins in the north window, and `make check-floorplan-eco-selftest` shows those rules failing on the
+base. Each scan chain ends on a staged setting register (LOADING, DECIM or BEAMS), so `scan_out`
+is known from reset on. The record is `runs/release_1_2.rst`, and release 1.1's is
+`runs/release_1_1.rst`.
 
 | Target | Specification | Base `r12bt` | Revision B `r12be` |
 |---|---|---|---|
@@ -100,9 +95,8 @@ Open:
 - No uninterrupted `make signoff` has run at one commit since the clock stage was added. Release
   1.2's `make signoff` built the layouts and was stopped at its sign-off steps. Those steps then ran
   as their make targets, side by side, in the same checkout, once the record, frozen list and views
-  written there for the new layout matched the files committed at 67486e1. On twelve threads the
-  whole target takes about four hours: release 1.2's layout stages took two and a half
-  (`runs/release_1_2.rst`), and each revision's whole sign-off run about an hour, most of it DRC.
+  written there for the new layout matched the files committed at 67486e1. The whole target takes
+  about four hours on twelve threads (the `make signoff` row below).
 - A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
   the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
   the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
@@ -147,7 +141,7 @@ commits change only the README.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | The flow in `build/flow` (OpenROAD-flow-scripts with the settings in `flow/`) |
 | `make route`, `make finish`, `make gds`, `make views` | Clock tree and routing to the final database, the GDS, and the hand-off views in `build/views` |
-| `make signoff` | From a clean checkout: the base to GDS (`r12b`), three rounds of repair on the routed database (`r12br` to `r12brrr`, a round with nothing to repair keeps its database), the pin buffer stage (`r12bf`), the scan enable stage (`r12bs`), the clock stage (`r12bt`), revision B's ECO on it (`r12be`), the views of both, `signoff` and the project's own checks on both (the floorplan check with `--revision eco` on revision B), and one summary line; it fails if any step fails. Every flow run uses twelve threads. About four hours on this machine: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`) and each revision's whole sign-off run about an hour |
+| `make signoff` | From a clean checkout: the base to GDS (`r12b`), three rounds of repair on the routed database (`r12br` to `r12brrr`, a round with nothing to repair keeps its database), the pin buffer stage (`r12bf`), the scan enable stage (`r12bs`), the clock stage (`r12bt`), revision B's ECO on it (`r12be`), the views of both, `signoff` and the project's own checks on both (the floorplan check with `--revision eco` on revision B), and one summary line; it fails if any step fails. Every flow run uses twelve threads. About four hours on this machine: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`) and each revision's whole sign-off run about an hour, most of it DRC |
 | `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
 | `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
 | `make power-table RUN=rels` | Power of a signed-off run by class and by unit from sign-off's per-instance power (`runs/power_rels.txt`) |
