@@ -74,9 +74,10 @@ Open:
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
   'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
   the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
-  change only clock edges are not set aside. The row was tried again with signoff 1.6d three times:
-  on a new machine at commit afd9c20 (`runs/mutants_retry_1_1.txt`) and on the release 1.2 RTL
-  at 2791097 (`runs/mutants_1_2.txt`), with the same draw and verdicts each time. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
+  change only clock edges are not set aside. The row was tried again with signoff 1.6d four times:
+  on a new machine at commit afd9c20 (`runs/mutants_retry_1_1.txt`), and on the release 1.2 RTL
+  at 2791097 (`runs/mutants_1_2.txt`) and at 2559159 in a new checkout
+  (`runs/mutants_retry_1_2.txt`), with the same draw and verdicts each time. Survivor 31 (bit 4 of `forward_unit` stuck at 1 in its compare with -33)
   is equivalent, since that compare reads only the bits above bit 4, and `make row-unit-proof`
   proves it with Yosys SAT. Survivor 25 (`norm_fixed` without its reset) is equivalent too, because it
   is read only while `norm_stage` is high, and `norm_stage` is reset and rises only in the cycle
