@@ -135,7 +135,7 @@ the four-lane run of the workload and the gate checks beside the testbench with 
 faults, the negative tests of the project's own checks, the flow through placement with its checks
 at global placement, `signoff run --early` on the placed database, the floorplan check, and revision
 B's pin rules failing on the base's placement. `.ci/run`
-took 18 minutes in a clean clone of commit 07e5062 with an empty HOME (16 steps passed); later
+took 19 minutes in a clean clone of commit d234b56 with an empty HOME (16 steps passed); later
 commits change only the README.
 
 | Command | What it does |
