@@ -177,7 +177,7 @@ include scripts/views.mk
 # the views of both, and sign-off and the project's own checks on both. Each round times its
 # database with the parasitics extracted from the one before. Every step runs, each step's result
 # goes into $(SIGNOFF_STEPS_FILE), and the target fails if any failed.
-signoff: RUN = r12b
+signoff: RUN = r121b
 FINAL_RUN ?= $(RUN)t
 ECO_RUN ?= $(RUN)e
 SIGNOFF_OUT ?= build/flow/signoff_$(RUN)
@@ -196,8 +196,8 @@ signoff:
 	$(MAKE) --no-print-directory route-repair spef RUN=$(FINAL_RUN) REPAIR_SOURCE=$(RUN)s ROUTE_REPAIR_STEPS=clock
 	$(MAKE) --no-print-directory signoff-steps RUN=$(RUN)
 
-# The steps after the base's layout, on its final run: make signoff-steps RUN=r12b
-signoff-steps: RUN = r12b
+# The steps after the base's layout, on its final run: make signoff-steps RUN=r121b
+signoff-steps: RUN = r121b
 signoff-steps:
 	@mkdir -p build/flow
 	@rm -f $(SIGNOFF_STEPS_FILE)

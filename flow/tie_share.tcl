@@ -157,14 +157,17 @@ dict for {key loads} $tie_groups {
       if {$tie ne $keep} {
         $iterm disconnect
         $iterm connect $keep_net
-        lappend freed $tie
+        lappend freed [$tie getName]
       }
     }
   }
 }
 
-# Freed tie cells
-foreach tie [lsort -unique $freed] {
+# Freed tie cells, destroyed in the order of their names. The database reuses the entries that
+# they free, so the order decides every later stage, and a name, unlike a Tcl handle, is the same
+# in every run.
+foreach name [lsort -unique $freed] {
+  set tie [$block findInst $name]
   set net [[tie_output $tie] getNet]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $tie

@@ -3,7 +3,7 @@ design = "design.json"
 
 # The flow run whose results are judged: signoff run signoff/dbf.toml -D run=NAME
 [vars]
-run = "r12bt"
+run = "r121bt"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dbf/$run/1_2_yosys.v"

@@ -5,8 +5,8 @@ design = "design.json"
 # Revision B: the ECO run whose results are judged, and the base run that it starts from
 # signoff run signoff/dbf_eco.toml -D run=NAME -D base=NAME
 [vars]
-run = "r12be"
-base = "r12bt"
+run = "r121be"
+base = "r121bt"
 func_sdc = "constraints/dbf_eco_func.sdc"
 shift_sdc = "constraints/dbf_eco_shift.sdc"
 
