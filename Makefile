@@ -172,8 +172,9 @@ include scripts/views.mk
 # Everything from a clean checkout: the base to GDS with up to three rounds of repair on the routed
 # database (a round that finds nothing to repair keeps the database), a stage that buffers load
 # pins left over their slew limit (run $(RUN)f), one that repairs the scan enable tree against
-# the shift mode's budget (run $(RUN)s) and one that splits clock drivers over the fanout limit and
-# renames nets that carry an instance's name (run $(RUN)t), then revision B's ECO on it,
+# the shift mode's budget (run $(RUN)s) and one that splits clock drivers over the fanout limit,
+# renames nets that carry an instance's name and buffers the load pins still over their slew limit
+# (run $(RUN)t), then revision B's ECO on it,
 # the views of both, and sign-off and the project's own checks on both. Each round times its
 # database with the parasitics extracted from the one before. Every step runs, each step's result
 # goes into $(SIGNOFF_STEPS_FILE), and the target fails if any failed.

@@ -8,8 +8,9 @@ source $flow_dir/pin_buffers.tcl
 
 # A full round repairs design rules and timing. ROUTE_REPAIR_STEPS=pins only buffers the load pins
 # that are left over their slew limit, ROUTE_REPAIR_STEPS=scan only repairs the scan enable tree
-# against the shift mode's budget, and ROUTE_REPAIR_STEPS=clock only splits clock drivers over the
-# fanout limit and renames nets that carry an instance's name.
+# against the shift mode's budget, and ROUTE_REPAIR_STEPS=clock, the last stage, splits clock drivers
+# over the fanout limit, renames nets that carry an instance's name and buffers the load pins that
+# the stages before it left over their slew limit.
 if {![info exists ::env(ROUTE_REPAIR_STEPS)]} {
   set ::env(ROUTE_REPAIR_STEPS) full
 }
@@ -112,6 +113,11 @@ if {$::env(ROUTE_REPAIR_STEPS) eq "pins"} {
   buffer_slow_loads
 } elseif {$::env(ROUTE_REPAIR_STEPS) eq "clock"} {
   split_clock_fanout 8
+  # The pin buffers' nets are named from a count of their own, so a new one can carry the name of
+  # an existing instance; the renaming is repeated after them.
+  if {[buffer_slow_loads] > 0} {
+    incr renamed [rename_clashing_nets]
+  }
 } elseif {$::env(ROUTE_REPAIR_STEPS) eq "scan"} {
   set ::env(SKIP_BUFFER_REMOVAL) 1
   set ::env(MATCH_CELL_FOOTPRINT) 0
