@@ -112,10 +112,12 @@ global_route -start_incremental
 if {$::env(ROUTE_REPAIR_STEPS) eq "pins"} {
   buffer_slow_loads
 } elseif {$::env(ROUTE_REPAIR_STEPS) eq "clock"} {
+  # The pin buffers come first: insert_buffer stops with EST-0104 once the split has changed clock
+  # nets under the extracted parasitics. Their nets are named from a count of their own, so a new
+  # one can carry the name of an existing instance, and the renaming is repeated after them.
+  set pin_buffers [buffer_slow_loads]
   split_clock_fanout 8
-  # The pin buffers' nets are named from a count of their own, so a new one can carry the name of
-  # an existing instance; the renaming is repeated after them.
-  if {[buffer_slow_loads] > 0} {
+  if {$pin_buffers > 0} {
     incr renamed [rename_clashing_nets]
   }
 } elseif {$::env(ROUTE_REPAIR_STEPS) eq "scan"} {
