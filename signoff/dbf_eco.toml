@@ -44,23 +44,23 @@ layers = ["TopVia1", "TopMetal1"]
 # resized on the port paths with the neighbours that legalization moved for them, as make eco lists
 # them in eco_changes.txt. make signoff regenerates the list and fails if it differs from this one.
 # begin generated list
-# Written by make eco-frozen RUN=r12be (eco/frozen_except.py) from the run's change listing.
+# Written by make eco-frozen RUN=r121be (eco/frozen_except.py) from the run's change listing.
 # It names every cell that the ECO moved or removed, each register by its name and a star,
 # and leaves out antenna diodes, which sign-off does not count. Run it again for a new base.
 except = [
-  "u_formatter.beam_valid*", "u_formatter.out_q*", "place22790", "place23121", "place23122",
-  "place23123", "place23124", "place23125", "place23126", "place23127", "place23128", "place23129",
-  "place23130", "place23131", "place23132", "place23133", "place23134", "place23135", "place23136",
-  "place23137", "place23138", "place23139", "place23140", "place23141", "place23142", "place23143",
-  "place23144", "place23145", "place23146", "place23147", "place23148", "place23149", "place23150",
-  "place23151", "place23152", "place23153", "place23154", "place23155", "place23156", "place23157",
-  "place23158", "place23159", "place23160", "place23161", "place23162", "place23163", "place23164",
-  "place23165", "place23166", "place23167", "place23168", "place23169", "place23170", "place23171",
-  "wire7843", "wire7844", "wire7845", "wire7846", "wire7847", "wire7848", "wire7849", "wire7850",
-  "wire7851", "wire7852", "wire7853", "wire7854", "wire7855", "wire7856", "wire7857", "wire7858",
-  "wire7859", "wire7860", "wire7861", "wire7862", "wire7863", "wire7864", "wire7865", "wire7866",
-  "wire7867", "wire7868", "wire7869", "wire7870", "wire7871", "wire7872", "wire7873", "wire7874",
-  "wire7875", "wire7876", "wire7877", "wire7878", "wire7879", "wire9429"
+  "u_formatter.beam_valid*", "u_formatter.out_q*", "_160858_", "place23235", "place23236",
+  "place23237", "place23238", "place23239", "place23240", "place23241", "place23242", "place23243",
+  "place23244", "place23245", "place23246", "place23247", "place23248", "place23249", "place23250",
+  "place23251", "place23252", "place23253", "place23254", "place23255", "place23256", "place23257",
+  "place23258", "place23259", "place23260", "place23261", "place23262", "place23263", "place23264",
+  "place23265", "place23266", "place23267", "place23268", "place23269", "place23270", "place23271",
+  "place23272", "place23273", "place23274", "place23275", "place23276", "place23277", "place23278",
+  "place23279", "place23280", "place23281", "place23282", "place23283", "place23284", "place23285",
+  "place23286", "wire7863", "wire7864", "wire7865", "wire7866", "wire7867", "wire7868", "wire7869",
+  "wire7870", "wire7871", "wire7872", "wire7873", "wire7874", "wire7875", "wire7876", "wire7877",
+  "wire7878", "wire7879", "wire7880", "wire7881", "wire7882", "wire7883", "wire7884", "wire7885",
+  "wire7886", "wire7887", "wire7888", "wire7889", "wire7890", "wire7891", "wire7892", "wire7893",
+  "wire7894", "wire7895", "wire7896", "wire7897", "wire7898", "wire7899", "wire9446"
 ]
 # end generated list
 reason = "the beam pins move to the north window, so their port buffers move next to them and the beam port flops move toward them, keeping their clock leaves and scan neighbours; repair resizes a few cells on the port paths and legalization moves their neighbours"

@@ -1,5 +1,5 @@
 # Aweigh-DBF, scan shift mode
-# View of run r12bt, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_shift.sdc
+# View of run r121bt, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_shift.sdc
 
 # clk at the 50 MHz shift rate
 set period 20.0
@@ -26,8 +26,8 @@ set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port delays count from the tree's mean arrival at the registers.
-# Run r12bt's register nearest that mean at every corner
-set outside [list -clock clk -reference_pin [get_pins {u_lane_0.drain[63]$_DFFE_PP_/CLK}]]
+# Run r121bt's register nearest that mean at every corner
+set outside [list -clock clk -reference_pin [get_pins {u_lane_0.hold[31]$_DFFE_PN0P_/CLK}]]
 
 # Element input, west edge
 set elem_in [get_ports {elem_valid elem_cfg elem_data[*]}]

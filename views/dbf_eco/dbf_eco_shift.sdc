@@ -1,5 +1,5 @@
 # Aweigh-DBF revision B, scan shift mode
-# View of run r12be, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_eco_shift.sdc
+# View of run r121be, written by make views (flow/write_view_sdc.tcl) from constraints/dbf_eco_shift.sdc
 
 # clk at the 50 MHz shift rate
 set period 20.0
@@ -26,8 +26,8 @@ set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port delays count from the tree's mean arrival at the registers.
-# Run r12be's register nearest that mean at every corner
-set outside [list -clock clk -reference_pin [get_pins {u_lane_0.drain[63]$_DFFE_PP_/CLK}]]
+# Run r121be's register nearest that mean at every corner
+set outside [list -clock clk -reference_pin [get_pins {u_lane_0.drain[31]$_DFFE_PP_/CLK}]]
 
 # Element input, west edge, 3.57 ns in revision B
 set elem_in [get_ports {elem_valid elem_cfg elem_data[*]}]
