@@ -141,10 +141,14 @@ route-repair:
 	cp $(SOURCE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
 	SPEF_DIR=$(SOURCE_RESULTS)/spef $(MAKE) --no-print-directory route-repair-stage RUN=$(RUN)
 
+# The report, which writes the DEF, and the GDS merge that reads it run as two make calls: the
+# flow's targets for them do not depend on each other, so a make called with -j, as the sign-off
+# steps are, can start the merge first.
 route-repair-stage:
 	rm -rf $(RESULTS)/spef $(RESULTS)/6_final.* $(RESULTS)/6_1_*
 	$(ORFS) sram-libs run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(ORFS) do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 	$(CLEAR_GDS_DATES)
 
 # Parasitics of the final database at each corner, for the clock check
@@ -323,7 +327,8 @@ eco-run:
 	SPEF_DIR=$(BASE_RESULTS)/spef $(ORFS) DBF_SDC=$(ECO_SDC) sram-libs run \
 	  RUN_SCRIPT=$(CURDIR)/eco/dbf_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
-	$(ORFS) DBF_SDC=$(ECO_SDC) do-6_report do-gds
+	$(ORFS) DBF_SDC=$(ECO_SDC) do-6_report
+	$(ORFS) DBF_SDC=$(ECO_SDC) do-gds
 	$(CLEAR_GDS_DATES)
 	@echo "eco: make eco-frozen RUN=$(RUN) writes this run's [frozen] except list into $(ECO_CONFIG)"
 
