@@ -564,10 +564,10 @@ record of release 1.1 in ``runs/``).
        order of their handles, which follows memory addresses, and repair then sized four FIRM
        ``nor2b_1`` cells in the bank channels across their one free site.
      - medium
-     - A step before detailed placement releases both cells of a FIRM overlap. The tie order fix is
-       on branch ``tie-order`` and not in release 1.1, since it moves the signed-off layout.
+     - A step before detailed placement releases both cells of a FIRM overlap. Since release
+       1.2.1, tie sharing destroys the freed ties in the order of their names (row S1).
      - The second checkout's placement legalizes with the step (eight cells released), and on
-       ``rel``'s placement it releases none and the database is unchanged
+       ``rel``'s placement it releases none and the database is unchanged. The name order: row S1
    * - P10
      - Sign-off on ``rels`` failed fanout on the roots of C0's and C1's capture trees (11 and 12
        loads, limit 8), and parasitics, IR and power on a net ``pinbuf26507`` of the pin stage,
@@ -576,6 +576,60 @@ record of release 1.1 in ``runs/``).
      - A last stage on the routed database (``relt``) puts a second buffer on the same input for
        the far half of such a driver's loads, and renames a net that carries an instance's name.
      - Sign-off on ``relt``
+
+Release 1.2.1
+-------------
+
+A clean-checkout ``make signoff`` of release 1.2 (commit d31b0ef) on two other machines failed
+three items that the pending list does not hold. Release 1.2.1 has the RTL, constraints and
+floorplan of release 1.2, and the flow changes below. Its runs are recorded in
+``runs/release_1_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The rebuilt layout was not the recorded one: the record check read 11,784 excepted endpoints
+       against 11,780 and 59.401 mW against 57.958 mW, and sign-off's ``moved_view_pin`` fault
+       found the views check failing without the fault, since the committed views were those of
+       another layout. The floorplan's tie sharing destroyed the freed tie cells in the order of
+       their Tcl handles, which follow memory addresses, and the database reuses the entries that
+       they free, so every later stage saw its instances in another order.
+     - high
+     - Tie sharing destroys the freed tie cells in the order of their names
+       (``flow/tie_share.tcl``). The record, the views and revision B's frozen list are those of
+       the layout that ``make signoff`` now builds.
+     - Two clean checkouts in folders of different names built the same databases, byte for
+       byte, at every stage from synthesis to ``r121bt``, and the same GDS and parasitics (the
+       SPEF's date line aside). The second
+       checkout's ``make signoff`` passed the record (11,756 excepted endpoints, 57.218 mW) and the
+       ``moved_view_pin`` fault on ``r121bt`` (``runs/release_1_2_1.rst``)
+   * - S2
+     - Sign-off on the first ``r121bt`` failed electrical on one pin at the slow corner in both
+       modes: C0's ``A_ADDR[5]`` at 0.626 ns against its limit of 0.595 ns. The pin stage had
+       buffered ``A_ADDR[0]``, ``[1]`` and ``[3]`` of the same memory, and the later stages repair
+       no slew.
+     - high
+     - The clock stage, the last on the routed database, buffers the load pins still over their
+       slew limit as the pin stage does, ahead of its clock driver split, and renames a clashing
+       net after them.
+     - The clock stage of ``r121bt`` buffered ``A_ADDR[5]``. Sign-off's electrical check on
+       ``r121bt`` passed 19 of 19 items
+   * - S3
+     - In the clean checkout's ``make signoff``, revision B's ECO step failed: under the sign-off
+       steps' ``make -j2`` the flow's GDS merge started before its report had written the DEF,
+       since the two flow targets, named in one make call, do not depend on each other. Releases
+       1.1 and 1.2 had made the ECO before their steps, so it was kept and the race did not show.
+     - high
+     - The ECO and the repair stages run the report and the GDS merge as two make calls.
+     - ``make signoff-eco-steps`` in the same checkout: the ECO passed and built the same
+       ``r121be`` as the first checkout (``runs/release_1_2_1.rst``)
 
 Change to two lanes
 -------------------

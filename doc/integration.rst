@@ -125,12 +125,12 @@ Bits       +0     +1     +2     +3     +4     +5     +6     +7
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 
 These positions are read from the placed database of run ``f3``, and the abstracts of release 1.0.1
-(run ``rels``) and release 1.2 (run ``r12bt``) give every pin at the same place. Every other pin is
-where run ``f1`` had it. The DAC heights of ``f1`` differ, since its pins were placed before the
-rails' via pads were avoided.
+(run ``rels``), release 1.2 (run ``r12bt``) and release 1.2.1 (run ``r121bt``) give every pin at
+the same place. Every other pin is where run ``f1`` had it. The DAC heights of ``f1`` differ,
+since its pins were placed before the rails' via pads were avoided.
 
 Revision B moves the beam output stream to the north edge, into the gap of the C row between x =
-803.20 and 973.44 um, and keeps every other pin. In runs ``e6``, ``rele`` and ``r12be`` the 38 beam
+803.20 and 973.44 um, and keeps every other pin. In runs ``e6``, ``rele``, ``r12be`` and ``r121be`` the 38 beam
 pins stand at y = 1,469.92 um on Metal2, in the order ``beam_valid`` (x = 815.04), ``beam_ready``
 (819.36), ``beam_status[0:1]``, ``beam_index[0:1]`` and ``beam_data[0]`` (839.04) to
 ``beam_data[31]`` (961.44), about 3.84 um apart.
@@ -173,9 +173,9 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the middle of the south edge. The block's insertion delay is at most 3.0 ns and
-its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``r12bt``
-of release 1.2 the insertion delay is 2.810 ns at the slow corner, 1.830 ns at typical and 1.295 ns
-at fast, and the skew 0.456, 0.319 and 0.250 ns. The top level balances its own tree against these
+its skew at most 0.6 ns, as measured on the final layout by ``make clock-check``. On run ``r121bt``
+of release 1.2.1 the insertion delay is 2.744 ns at the slow corner, 1.769 ns at typical and 1.227 ns
+at fast, and the skew 0.535, 0.345 and 0.248 ns. The top level balances its own tree against these
 figures, or against the reference arrival that each Liberty view states. ``rst_n`` may be asserted
 at any time. It is released inside the block through a two-stage synchroniser and must be low for at
 least 4 cycles. In scan mode the synchroniser is bypassed. The two DAC stages have no reset, so the
@@ -208,16 +208,16 @@ VSS    99.32 + k x 69.60, k = 0 to 32 (2,326.52), and   150, 350, ... 1,350 (7) 
 
 Metal density is checked after fill at the top level, since the block has no fill of its own.
 The block's drawn density over its outline, macros included, is the top's input (``make density``
-on run ``r12bt``, ``scripts/metal_density.py``):
+on run ``r121bt``, ``scripts/metal_density.py``):
 
 ========== =========== ========
 Layer      Drawn um2   Density
 ========== =========== ========
-Metal1         892,815    25.8%
-Metal2         508,598    14.7%
-Metal3         647,933    18.7%
-Metal4         475,146    13.7%
-Metal5         222,221     6.4%
+Metal1         891,855    25.8%
+Metal2         504,970    14.6%
+Metal3         643,638    18.6%
+Metal4         476,658    13.8%
+Metal5         230,335     6.7%
 TopMetal1      229,439     6.6%
 TopMetal2            0     0.0%
 ========== =========== ========

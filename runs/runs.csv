@@ -59,3 +59,11 @@ r12bf,4e5c165,2,-noabc,pin buffer stage of r12brrr (GDS; flow timing),,6184,,,0.
 r12bs,4e5c165,2,-noabc,scan enable stage of r12bf (GDS; flow timing),,6184,,,0.237,,,0.044,,,release_1_2.rst
 r12bt,4e5c165,2,-noabc,clock stage of r12bs (GDS; sign-off timing and layout with --record),54289,6184,998900,52.73,0.236,0.000,0.000,0.011,,,release_1_2.rst
 r12be,4e5c165,2,-noabc,revision B ECO on r12bt (GDS; sign-off timing and layout with --record),54289,6184,998910,52.73,0.237,0.000,0.000,0.011,,,release_1_2.rst
+r121b,4e5c165,2,-noabc,make signoff in two clean checkouts of f19b4c2 (tie cells freed in name order) on twelve threads (GDS; flow timing of the extracted database),,6184,,,-0.124,,,-0.038,0,,release_1_2_1.rst
+r121br,4e5c165,2,-noabc,route repair round 1 of r121b (GDS; flow timing),,6184,,,0.202,,,0.030,,,release_1_2_1.rst
+r121brr,4e5c165,2,-noabc,route repair round 2 (GDS; flow timing),,6184,,,0.202,,,0.028,,,release_1_2_1.rst
+r121brrr,4e5c165,2,-noabc,route repair round 3 (GDS; flow timing),,6184,,,0.167,,,0.028,,,release_1_2_1.rst
+r121bf,4e5c165,2,-noabc,pin buffer stage of r121brrr (GDS; flow timing),,6184,,,,,,0.031,,,release_1_2_1.rst
+r121bs,4e5c165,2,-noabc,scan enable stage of r121bf (GDS; flow timing),,6184,,,0.156,,,0.039,,,release_1_2_1.rst
+r121bt,4e5c165,2,-noabc,clock stage of r121bs with pin buffers at 7c4b2bd (GDS; sign-off timing and layout with --record),54289,6184,996010,52.64,0.157,0.000,0.000,0.024,,,release_1_2_1.rst
+r121be,4e5c165,2,-noabc,revision B ECO on r121bt (GDS; sign-off timing and layout with --record),54289,6184,996030,52.65,0.147,0.000,0.000,0.024,,,release_1_2_1.rst

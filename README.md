@@ -6,50 +6,68 @@ gates, solves for MVDR weights for up to four beams by Cholesky factorization an
 weights to the same block. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros,
 and a 128-bit DAC bus crosses it through two register stages.
 
-![Routed design of release 1.2, run r12bt](runs/r12bt_routed.png)
+![Routed design of release 1.2.1, run r121bt](runs/r121bt_routed.png)
 
-**Status: release 1.2, base `r12bt` and revision B `r12be`, SIGNOFF OPEN on both with mutants as
-the only open check, on a pending 'tool:' row.** The layouts come from commit 66b387c, and the
-record, views and frozen list from 67486e1. Sign-off's verdict is SIGNOFF OPEN on both revisions
-(`runs/signoff_1_2.txt`): 31 checks passed on each (DRC, LVS, gate-level runs, equivalence, the
-lock and the record among them), and mutants are open at 25 of 30 against the bar of 26
-(`runs/mutants_1_2.txt`). The project's own checks passed on both: four-state run, clock check,
-scan flush, views check and floorplan check, revision B's with `--revision eco`. Release 1.2 is
-therefore not SIGNOFF PASS, and release 1.0.1 (commit 42f9443) stays the last release with that
-verdict.
+**Status: release 1.2.1, base `r121bt` and revision B `r121be`, SIGNOFF OPEN on the base with mutants as the only open check, on a pending 'tool:' row;
+revision B's whole sign-off run had not ended at this commit.** The layouts come from `make
+signoff` in a clean checkout, and a second clean checkout built the same results, byte for byte, at every stage (`runs/release_1_2_1.rst`). The record, views and
+frozen list come from commit 4596f61. In that `make signoff`, sign-off on the base read SIGNOFF
+OPEN (`runs/signoff_1_2_1.txt`): 30 checks passed (DRC, LVS, gate-level runs, equivalence, the
+committed views, the views fault and the record among them), mutants are open at 25 of 30 against
+the bar of 26, and lock was not applicable, since that checkout has no lock beside it (in the
+working checkout `signoff run --only lock` passed). The base's own checks passed: four-state run,
+clock check, scan flush, floorplan check and views check. Revision B's layout is the same in both
+checkouts, and its sign-off with the timing, layout, size and frozen checks (`--record`) passed 17
+checks, as did its clock check and its floorplan check with `--revision eco`. Its whole sign-off
+run, in `make signoff-eco-steps`, had not ended at this commit, so revision B's DRC, LVS,
+gate-level runs and own checks of release 1.2.1 are not reported here.
+Release 1.2.1 is therefore not SIGNOFF PASS, and release 1.0.1 (commit 42f9443) stays the last
+release with that verdict.
 
-## Release 1.2
+## Release 1.2.1
 
-In release 1.2 the two DAC stages have no reset, so `dac_out` is `dac_in` two cycles late in
-every cycle, through a reset of the beamformer too (the locked testbench's DAC check). `make
-signoff` runs the floorplan and pin check on revision B with `--revision eco`, which holds the beam
-pins in the north window, and `make check-floorplan-eco-selftest` shows those rules failing on the
-base. Each scan chain ends on a staged setting register (LOADING, DECIM or BEAMS), so `scan_out`
-is known from reset on. The record is `runs/release_1_2.rst`, and release 1.1's is
-`runs/release_1_1.rst`.
+Release 1.2.1 has the RTL, constraints, floorplan and testbench of release 1.2, in which the two
+DAC stages have no reset (`dac_out` is `dac_in` two cycles late in every cycle, through a reset of
+the beamformer too), `make signoff` runs the floorplan and pin check on revision B with `--revision
+eco`, and each scan chain ends on a staged setting register (LOADING, DECIM or BEAMS). Three steps of
+the flow differ, so that `make signoff` in a clean checkout builds the layout that the record, the
+committed views and revision B's frozen list describe, and runs to its end:
 
-| Target | Specification | Base `r12bt` | Revision B `r12be` |
+- Tie sharing in the floorplan destroys the tie cells that it frees in the order of their names.
+  Two clean checkouts in folders of different names built the same results, byte for byte, at
+  every stage from synthesis to `r121bt` (the parasitics' date line and the GDS dates aside).
+- The clock stage, the last on the routed database, buffers the load pins that the stages before it
+  left over their slew limit, and renames any net of its buffers that carries an instance's name.
+- The repair stages and revision B's ECO run the flow's report and its GDS merge as two make
+  calls, so that the sign-off steps' `make -j2` cannot start the merge before the report has
+  written the DEF.
+
+The record is `runs/release_1_2_1.rst`, and those of releases 1.2 and 1.1 are
+`runs/release_1_2.rst` and `runs/release_1_1.rst`.
+
+| Target | Specification | Base `r121bt` | Revision B `r121be` |
 |---|---|---|---|
-| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` 24 of 24 on the synthesised and final netlists | `gatesim` 24 of 24 |
-| Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 57.96 mW (release 1.1: 58.17 mW) | 57.90 mW |
-| Setup at slow | met | +0.236 ns (shift mode +0.739 ns) | +0.237 ns; beam outputs +1.665 ns |
-| Hold at fast | met | +0.011 ns | +0.011 ns |
-| Clock insertion / skew (slow) | 3.0 ns / 0.6 ns | 2.810 / 0.456 ns (typ 1.830 / 0.319, fast 1.295 / 0.250), `make clock-check` | 2.810 / 0.457 ns, `make clock-check` |
-| Clock slew at register pins | 150 ps at typical | 101.1 ps | 101.1 ps |
+| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` 24 of 24 items on the synthesised and final netlists | `gatesim` not reported (its whole sign-off run had not ended) |
+| Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 57.22 mW (release 1.2: 57.96 mW) | 57.16 mW |
+| Setup at slow | met | +0.157 ns (shift mode +0.640 ns) | +0.147 ns (shift mode +0.133 ns); beam outputs +1.776 ns |
+| Hold at fast | met | +0.024 ns | +0.024 ns |
+| Clock insertion / skew (slow) | 3.0 ns / 0.6 ns | 2.744 / 0.535 ns (typ 1.769 / 0.345, fast 1.227 / 0.248), `make clock-check` | 2.746 / 0.536 ns, `make clock-check` |
+| Clock slew at register pins | 150 ps at typical | 87.6 ps | 87.6 ps |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | no pin over |
-| Static IR drop | at most 3% | 0.179% | 0.179% |
-| Changes against the base | 4% of cells | | 133 of 66,705 cells (0.20%), frozen list generated |
-| Routed against global route | within about 0.2 ns | -0.048 ns extracted on `r12b` against +0.120 ns after global-route repair (0.168 ns); one round closed it | |
-| Floorplan and pins | the specification's sides, keep-outs, utilization and layers | `make check-floorplan` passed | passed with `--revision eco` (beam pins in the north window) |
+| Static IR drop | at most 3% | 0.238% | 0.238% |
+| Changes against the base | 4% of cells | | 133 of 66,603 cells (0.20%), frozen list generated |
+| Routed against global route | within about 0.2 ns | -0.124 ns extracted on `r121b` against +0.124 ns after global-route repair (0.248 ns); one round closed it | |
+| Floorplan and pins | the specification's sides, keep-outs, utilization and layers | `make check-floorplan` passed | `make check-floorplan` passed with `--revision eco` (beam pins in the north window) |
 | Block / solver cycles | at most 6,374 / 1,100 | 6,221 / 954, outputs bit-exact | 6,221 / 954 |
 | Coverage | at least 98.6% lines, 98.2% branches | 98.64% / 98.243% | |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | the same draw |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed, mutants open (`runs/signoff_1_2.txt`) | SIGNOFF OPEN, 31 passed, mutants open |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | not reported (its whole sign-off run had not ended) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, mutants open, lock not applicable outside the working checkout (`runs/signoff_1_2_1.txt`) | whole run not ended at this commit; timing, layout, size and frozen passed (17 checks) |
 | Four lanes | the workload's outputs against the model | pass (block 3,601, solver 956 cycles), `make lanes4` | |
 
-Figures of `r12bt` and `r12be` are from their sign-off runs with `--record` (timing, layout and
-size checks) in the release checkout, and the clock figures from `make clock-check`. The whole
-sign-off runs' record check found their figures within 2% of those.
+Figures of `r121bt` and `r121be` are from their sign-off runs with `--record` (timing, layout and
+size checks) in the checkout that built them, and the clock figures from `make clock-check`.
+The base's whole sign-off run in the clean checkout's `make signoff` found every recorded figure equal
+to the one it measured.
 
 ## Closed and open
 
@@ -66,9 +84,12 @@ frozen list and record, and the whole sign-off of both revisions (all 14 steps o
 signoff-steps`, with mutants the only open check). For release 1.2: the DAC stages without reset
 with the locked testbench's new check, the interface and specification text, the floorplan check
 of revision B in `make signoff` with its negative test in CI, the scan chain ends on staged
-settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, the
-figures above, and the whole sign-off of both revisions (all 15 steps, with mutants the only open
-check).
+settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, and
+the whole sign-off of both revisions (all 15 steps, with mutants the only open check). For release
+1.2.1: the tie order, with which two clean checkouts built the same layout, the clock stage's pin
+buffers, the base `r121bt` and revision B `r121be` with their views, frozen list and record, the
+figures above, and the base's whole sign-off from a clean checkout's `make signoff` (its six steps, with mutants the
+only open check).
 
 Open:
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
@@ -93,20 +114,22 @@ Open:
   `make align-reach` found at most 30 over 200 scenes of the solver model (`runs/align_reach.txt`),
   so we found no input for a bench case. The control draw catches 19 of 20; its survivor 99 (a
   captured settings load stuck at 1) is caught by `make gates` too.
-- No uninterrupted `make signoff` has run at one commit since the clock stage was added. Release
-  1.2's `make signoff` built the layouts and was stopped at its sign-off steps. Those steps then ran
-  as their make targets, side by side, in the same checkout, once the record, frozen list and views
-  written there for the new layout matched the files committed at 67486e1. The whole target takes
+- No uninterrupted `make signoff` has run at one commit. Release 1.2.1's ran in a clean checkout
+  started at f19b4c2. The checkout took the clock stage's pin buffers (8494966 and 7c4b2bd) before
+  that stage ran. It was paused at the start of its sign-off steps until it held the record, views
+  and frozen list of 4596f61. Its ECO step failed on the GDS merge race that 185f1e8 fixes, and
+  revision B's steps then ran as `make signoff-eco-steps` at 185f1e8. The whole target takes
   about four hours on twelve threads (the `make signoff` row below).
-- A run's placement is not repeatable: the floorplan's tie sharing destroys the freed tie cells in
-  the order of their sorted Tcl handles, which follow memory addresses. A second clean checkout of
-  the same commit gave another placement (`runs/release_1_1.rst`). The fix, sorting by name, is on
-  branch `tie-order` (two floorplan runs then agree) and is not merged, because it moves the
-  signed-off layout. The pin buffer stage also gives nets and buffers names from separate counts;
-  the clock stage renames a clashing net, and the cause stays.
+- Repeatability was shown for two clean checkouts on one machine, which built the same results
+  at every stage (`runs/release_1_2_1.rst`); no layout of release 1.2.1 was built on another
+  machine. The pin buffer stage still gives nets and buffers names from separate counts; the
+  clock stage renames a net that clashes, and the cause stays.
+- Revision B's worst shift-mode setup path (`scan_en` to `u_solver.pivot_row_im[123]`) reads
+  +0.133 ns, against +0.640 ns on the base and +0.733 ns on release 1.2's revision B, with the
+  same budget for `scan_en` in both revisions' constraints. The cause was not looked into.
 - The flow repairs the shift paths for hold in its functional constraints with `scan_en` free,
   and sets their setup false there, so fanout repair leaves the scan enable tree as a chain of
-  `buf_1` until the scan stage sizes it (455 cells resized in `r12bs`).
+  `buf_1` until the scan stage sizes it (432 cells resized in `r121bs`).
 - The W memories' shared write registers are placed in the south strip, below the bank row, while
   the solver that loads them is above it. Their gated branch is the latest of the tree.
 - The testbench does not run in Icarus, and the cause is in the simulator. Icarus 12 and 13 read
@@ -135,14 +158,14 @@ the four-lane run of the workload and the gate checks beside the testbench with 
 faults, the negative tests of the project's own checks, the flow through placement with its checks
 at global placement, `signoff run --early` on the placed database, the floorplan check, and revision
 B's pin rules failing on the base's placement. `.ci/run`
-took 19 minutes in a clean clone of commit d234b56 with an empty HOME (16 steps passed); later
-commits change only the README.
+took 17 minutes in a clean clone of commit 185f1e8 with an empty HOME (16 steps passed); later
+commits change only documents and run records.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | The flow in `build/flow` (OpenROAD-flow-scripts with the settings in `flow/`) |
 | `make route`, `make finish`, `make gds`, `make views` | Clock tree and routing to the final database, the GDS, and the hand-off views in `build/views` |
-| `make signoff` | From a clean checkout: the base to GDS (`r12b`), three rounds of repair on the routed database (`r12br` to `r12brrr`, a round with nothing to repair keeps its database), the pin buffer stage (`r12bf`), the scan enable stage (`r12bs`), the clock stage (`r12bt`), revision B's ECO on it (`r12be`), the views of both, `signoff` and the project's own checks on both (the floorplan check with `--revision eco` on revision B), and one summary line; it fails if any step fails. Every flow run uses twelve threads. About four hours on this machine: release 1.2's layout stages took two and a half (`runs/release_1_2.rst`) and each revision's whole sign-off run about an hour, most of it DRC |
+| `make signoff` | From a clean checkout: the base to GDS (`r121b`), three rounds of repair on the routed database (`r121br` to `r121brrr`, a round with nothing to repair keeps its database), the pin buffer stage (`r121bf`), the scan enable stage (`r121bs`), the clock stage, which also buffers load pins still over their slew limit (`r121bt`), revision B's ECO on it (`r121be`), the views of both, `signoff` and the project's own checks on both (the floorplan check with `--revision eco` on revision B), and one summary line; it fails if any step fails. Every flow run uses twelve threads. About four hours on this machine: release 1.2.1's layout stages took two and a half (`runs/release_1_2_1.rst`) and the base's whole sign-off run about 50 minutes, most of it DRC (38 minutes) |
 | `make signoff-steps` | The steps after the base's layout: ECO (kept if its inputs' content is unchanged), views, sign-off and own checks of both revisions |
 | `make density RUN=rels` | Metal density per layer of a run's GDS, the top level's input for its fill |
 | `make power-table RUN=rels` | Power of a signed-off run by class and by unit from sign-off's per-instance power (`runs/power_rels.txt`) |
