@@ -87,11 +87,13 @@ of revision B in `make signoff` with its negative test in CI, the scan chain end
 settings, the base `r12bt` and revision B `r12be` with their views, frozen list and record, and
 the whole sign-off of both revisions (all 15 steps, with mutants the only open check). For release
 1.2.1: the tie order, with which two clean checkouts built the same layout, the clock stage's pin
-buffers, the base `r121bt` and revision B `r121be` with their views, frozen list and record, the
+buffers, the report and GDS merge as two make calls, the base `r121bt` and revision B `r121be` with their views, frozen list and record, the
 figures above, and the base's whole sign-off from a clean checkout's `make signoff` (its six steps, with mutants the
 only open check).
 
 Open:
+- Revision B's whole sign-off run of release 1.2.1 (`make signoff-eco-steps` in the clean
+  checkout) had not ended at this commit. Its ECO, equivalence and frozen list check passed there.
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
   'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
   the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
