@@ -629,7 +629,7 @@ floorplan of release 1.2, and the flow changes below. Its runs are recorded in
      - high
      - The ECO and the repair stages run the report and the GDS merge as two make calls.
      - ``make signoff-eco-steps`` in the same checkout: the ECO passed and built the same
-       ``r121be`` as the first checkout (``runs/release_1_2_1.rst``)
+       ``r121be`` as the first checkout, and its nine steps passed (``runs/release_1_2_1.rst``)
 
 Change to two lanes
 -------------------

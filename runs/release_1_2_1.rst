@@ -139,9 +139,11 @@ make call, do not depend on each other. The ECO and the repair stages now run th
 calls (commit 185f1e8). Releases 1.1 and 1.2 made the ECO before their steps, which kept it, so the
 race had not shown. ``make signoff-eco-steps`` then ran revision B's steps at 185f1e8 in the same
 checkout: the ECO passed and built the same ``r121be`` as ``rb121a``, byte for byte (database,
-netlist, SDC, DEF, GDS and parasitics). Its remaining steps had not ended at this commit. In
-``rb121a``, ``make clock-check`` on ``r121be`` passed (2.746 and 0.536 ns at slow) and so did
-``make check-floorplan REVISION=dbf_eco``.
+netlist, SDC, DEF, GDS and parasitics). All nine of its steps passed. Its whole sign-off run read SIGNOFF
+OPEN with 30 checks passed (DRC in 31 minutes, LVS, gate-level runs 24 of 24, equivalence, frozen,
+the committed views and the record among them), mutants open (the same draw) and lock not
+applicable, as for the base. The four-state run, clock check (2.746 and 0.536 ns at slow), scan
+flush, floorplan check with ``--revision eco`` and views check passed on ``r121be``.
 
 What failed or went unchecked
 -----------------------------

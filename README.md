@@ -8,8 +8,7 @@ and a 128-bit DAC bus crosses it through two register stages.
 
 ![Routed design of release 1.2.1, run r121bt](runs/r121bt_routed.png)
 
-**Status: release 1.2.1, base `r121bt` and revision B `r121be`, SIGNOFF OPEN on the base with mutants as the only open check, on a pending 'tool:' row;
-revision B's whole sign-off run had not ended at this commit.** The layouts come from `make
+**Status: release 1.2.1, base `r121bt` and revision B `r121be`, SIGNOFF OPEN on both with mutants as the only open check, on a pending 'tool:' row.** The layouts come from `make
 signoff` in a clean checkout, and a second clean checkout built the same results, byte for byte, at every stage (`runs/release_1_2_1.rst`). The record, views and
 frozen list come from commit 4596f61. In that `make signoff`, sign-off on the base read SIGNOFF
 OPEN (`runs/signoff_1_2_1.txt`): 30 checks passed (DRC, LVS, gate-level runs, equivalence, the
@@ -17,10 +16,11 @@ committed views, the views fault and the record among them), mutants are open at
 the bar of 26, and lock was not applicable, since that checkout has no lock beside it (in the
 working checkout `signoff run --only lock` passed). The base's own checks passed: four-state run,
 clock check, scan flush, floorplan check and views check. Revision B's layout is the same in both
-checkouts, and its sign-off with the timing, layout, size and frozen checks (`--record`) passed 17
-checks, as did its clock check and its floorplan check with `--revision eco`. Its whole sign-off
-run, in `make signoff-eco-steps`, had not ended at this commit, so revision B's DRC, LVS,
-gate-level runs and own checks of release 1.2.1 are not reported here.
+checkouts. Its ECO step in that `make signoff` failed on a race of the GDS merge, fixed in 185f1e8,
+and its steps then ran as `make signoff-eco-steps` in the same checkout: all nine passed, and its
+whole sign-off run read SIGNOFF OPEN with 30 checks passed (DRC, LVS, gate-level runs, equivalence,
+frozen, the committed views and the record among them), mutants open and lock not applicable. Its
+own checks passed, the floorplan check with `--revision eco` among them.
 Release 1.2.1 is therefore not SIGNOFF PASS, and release 1.0.1 (commit 42f9443) stays the last
 release with that verdict.
 
@@ -47,7 +47,7 @@ The record is `runs/release_1_2_1.rst`, and those of releases 1.2 and 1.1 are
 
 | Target | Specification | Base `r121bt` | Revision B `r121be` |
 |---|---|---|---|
-| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` 24 of 24 items on the synthesised and final netlists | `gatesim` not reported (its whole sign-off run had not ended) |
+| DAC bus | `dac_in` two cycles late in every cycle, whatever `rst_n` does | locked testbench 12 of 12 runs on the RTL; `gatesim` 24 of 24 items on the synthesised and final netlists | `gatesim` 24 of 24 items |
 | Power, workload at typical | at most 72.7 mW (10% under release 1.0) | 57.22 mW (release 1.2: 57.96 mW) | 57.16 mW |
 | Setup at slow | met | +0.157 ns (shift mode +0.640 ns) | +0.147 ns (shift mode +0.133 ns); beam outputs +1.776 ns |
 | Hold at fast | met | +0.024 ns | +0.024 ns |
@@ -60,14 +60,14 @@ The record is `runs/release_1_2_1.rst`, and those of releases 1.2 and 1.1 are
 | Floorplan and pins | the specification's sides, keep-outs, utilization and layers | `make check-floorplan` passed | `make check-floorplan` passed with `--revision eco` (beam pins in the north window) |
 | Block / solver cycles | at most 6,374 / 1,100 | 6,221 / 954, outputs bit-exact | 6,221 / 954 |
 | Coverage | at least 98.6% lines, 98.2% branches | 98.64% / 98.243% | |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | not reported (its whole sign-off run had not ended) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, mutants open, lock not applicable outside the working checkout (`runs/signoff_1_2_1.txt`) | whole run not ended at this commit; timing, layout, size and frozen passed (17 checks) |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open on a 'tool:' row, below), control 95% | the same draw |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, mutants open, lock not applicable outside the working checkout (`runs/signoff_1_2_1.txt`) | SIGNOFF OPEN, 30 checks passed, mutants open, lock not applicable |
 | Four lanes | the workload's outputs against the model | pass (block 3,601, solver 956 cycles), `make lanes4` | |
 
 Figures of `r121bt` and `r121be` are from their sign-off runs with `--record` (timing, layout and
 size checks) in the checkout that built them, and the clock figures from `make clock-check`.
-The base's whole sign-off run in the clean checkout's `make signoff` found every recorded figure equal
-to the one it measured.
+The whole sign-off runs in the clean checkout found every recorded figure equal to the one they
+measured.
 
 ## Closed and open
 
@@ -88,12 +88,11 @@ settings, the base `r12bt` and revision B `r12be` with their views, frozen list 
 the whole sign-off of both revisions (all 15 steps, with mutants the only open check). For release
 1.2.1: the tie order, with which two clean checkouts built the same layout, the clock stage's pin
 buffers, the report and GDS merge as two make calls, the base `r121bt` and revision B `r121be` with their views, frozen list and record, the
-figures above, and the base's whole sign-off from a clean checkout's `make signoff` (its six steps, with mutants the
-only open check).
+figures above, and the whole sign-off of both revisions in a clean checkout (the base's six steps
+in `make signoff`, revision B's nine in `make signoff-eco-steps`, with mutants the only open
+check).
 
 Open:
-- Revision B's whole sign-off run of release 1.2.1 (`make signoff-eco-steps` in the clean
-  checkout) had not ended at this commit. Its ECO, equivalence and frozen list check passed there.
 - Mutants are under the bar at 25 of 30 (83.3%, bar 26 of 30), listed in `signoff/pending` as a
   'tool:' row. The mutant run decides none of the five survivors: each one's equivalence proof on
   the flat block ends with an empty log under the run's 20-second CPU limit, and survivors that
